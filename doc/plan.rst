@@ -475,8 +475,12 @@ The slices' table reads and sign logic stay in their phase's table group rather
 than in the columns. Each slice reads 70 table bits per tap position from the
 group, so with the reads in the columns some 5,760 wires would have to climb
 into the columns, and global routing overflowed (run tile_place_2).
-A placement script puts each column's cells in its column, and after routing
-every output register must lie within 2 um of its column's centre.
+A placement script fences each column's cells in its column, and after
+routing every adder-tree, rounding and output register must lie within 2 um of
+its column's centre. The table groups are not fenced. Fenced, their top rows
+packed against the columns and the trial global route needed 262 mm of wire;
+unfenced, 201 mm, with each phase's table still under its own four columns
+(run tile_place_6).
 
 Tile pins: samples on the north edge in slice order, everything else on the
 south edge, on M5. The tile routes signals on M1 to M6.

@@ -9,6 +9,7 @@ source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival of the built tree.
@@ -30,6 +31,7 @@ repair_timing -hold -hold_margin $hold_margin
 join_fences
 detailed_placement
 optimize_mirroring
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 connect_supplies

@@ -11,12 +11,13 @@ source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # GLOBAL ROUTE
 # Capacity is held back for the detailed router. M2 and M3 take the pin
-# access under the dense rows and most of the vertical wiring, so they keep
-# a fifth of their tracks; the upper layers carry long wires only.
-foreach {layer adjustment} {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.10} {
+# access, and M3 most of the vertical wiring, which the tile's height makes
+# three quarters of the total; M3 keeps 30% back, so long wires move to M5.
+foreach {layer adjustment} {M2 0.20 M3 0.30 M4 0.10 M5 0.10 M6 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/11_grt_congestion.rpt -verbose
@@ -43,6 +44,7 @@ repair_timing -setup -setup_margin 10
 join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_grt_congestion_final.rpt
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 connect_supplies

@@ -157,12 +157,10 @@ for {set column 0} {$column < $columns} {incr column} {
   fence column_$column $left $column_bottom [expr {$left + $column_width}] $core_ymax [dict get $groups column_$column]
 }
 
-set phase_width  [expr {4 * $column_width}]
-set table_bottom [expr {$column_bottom - [band_rows table_ 3 $phase_width] * $row_height}]
-for {set phase 0} {$phase < 3} {incr phase} {
-  set left [expr {$core_xmin + $phase * $phase_width}]
-  fence table_$phase $left $table_bottom [expr {$left + $phase_width}] $column_bottom [dict get $groups table_$phase]
-}
+# The table groups get no fence. Fenced, their top rows packed against the
+# columns and global routing wanted 262 mm of wire, 70% of M3; unfenced,
+# 201 mm and 56%, and each phase still lies under its own four columns
+# (tile_place_6).
 
 # OUTPUT REGISTERS
 # Bit 0 to bit 7 upwards in the top eight rows, centred on the column and

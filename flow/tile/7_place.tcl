@@ -23,7 +23,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# One site of padding on each side keeps room for pin access on M2 and M3.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding
 
 # REPAIR
 # Repair buffers belong to no group, and the legalizer would push them out
@@ -51,6 +53,7 @@ repair_design
 join_fences
 
 # DETAILED PLACEMENT
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
 # TIMING REPAIR
@@ -61,6 +64,10 @@ repair_timing -setup -setup_margin $setup_margin
 join_fences
 detailed_placement
 optimize_mirroring
+
+# The fixed output registers stand beside taps, so the check reads the
+# legal placement without the padding.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # SUPPLIES

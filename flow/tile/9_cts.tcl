@@ -9,17 +9,33 @@ read_constraints
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, while the tree routes on
 # M4 to M6; M5's figure is used instead. Leaves of at most 16 sinks within
 # 12 um keep the clock pins' slew low at the tile's 3,600 flops.
+#
+# The tree's buffers and the clock gates are SLVT. With LVT cells the
+# latest flops sat 261 to 269 ps after the pin at global route (tile_route_2),
+# against the tile's 200 ps target: four buffer stages of 24 to 37 ps and a
+# clock gate of 81 ps into its 10 flops. The gates become ICGx2 as well.
+# Together they are about 500 cells, some 2% of the tile, well inside the
+# 28% SLVT limit.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+set block [ord::get_db_block]
+set fast_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  $inst swapMaster $fast_gate
+  incr gates
+}
+puts "clock gates to ICGx2 SLVT: $gates"
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 12 \
   -dont_use_dummy_load -repair_clock_nets
-set block [ord::get_db_block]
 
 # Take a tree buffer out, its loads moved onto its input net. The session
 # ends after these edits, and repair starts from a fresh one.

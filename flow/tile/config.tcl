@@ -25,6 +25,7 @@ set m6_pitch      5.400
 # PLACEMENT
 set column_density 0.60
 set place_density  0.62
+set cell_padding   1      ;# sites, each side
 set min_layer      M2
 set max_layer      M6
 set clock_min_layer M4
