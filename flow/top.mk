@@ -8,8 +8,10 @@ TOP_RTL   := rtl/txmap_pkg.sv rtl/txmap_sync.sv rtl/txmap_clkgate.sv rtl/txmap_a
 TOP_SDC   := constraints/txmap.sdc
 TOP_FLOW  := flow/common/asap7.tcl flow/top/config.tcl
 
-# The tile's views come from its latest placed database until it is routed.
-TILE_VIEW_DB ?= $(BUILD)/tile/7_place.odb
+# The tile's views come from its routed database and extraction. An earlier
+# checkpoint serves with TILE_VIEW_SPEF empty, on estimated parasitics.
+TILE_VIEW_DB   ?= $(BUILD)/tile/13_final.odb
+TILE_VIEW_SPEF ?= $(BUILD)/tile/txmap_tile.spef
 TILE_LEF     := $(TOP_BUILD)/txmap_tile.lef
 TILE_LIB_SS  := $(TOP_BUILD)/txmap_tile_SS.lib
 TILE_LIB_TT  := $(TOP_BUILD)/txmap_tile_TT.lib
@@ -46,14 +48,14 @@ $(TOP_LOGS):
 # TILE VIEWS
 # One session per corner; sign-off also reads the typical view. The LEF
 # comes from the slow session.
-$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_DB) flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
-	$(TOP_ENV) CORNER=SS INPUT=$< OUTPUT=$(TILE_LIB_SS) LEF=$(TILE_LEF) \
+$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
+	$(TOP_ENV) CORNER=SS INPUT=$< OUTPUT=$(TILE_LIB_SS) LEF=$(TILE_LEF) SPEF=$(TILE_VIEW_SPEF) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/1_abstract_SS.log flow/top/1_abstract.tcl
 	python3 scripts/restamp.py record $(TILE_LIB_SS) $^
 	python3 scripts/restamp.py record $(TILE_LEF) $^
 
-$(TOP_BUILD)/txmap_tile_%.lib: $(TILE_VIEW_DB) flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
-	$(TOP_ENV) CORNER=$* INPUT=$< OUTPUT=$@ \
+$(TOP_BUILD)/txmap_tile_%.lib: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
+	$(TOP_ENV) CORNER=$* INPUT=$< OUTPUT=$@ SPEF=$(TILE_VIEW_SPEF) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/1_abstract_$*.log flow/top/1_abstract.tcl
 	$(RECORD_INPUTS)
 

@@ -24,7 +24,8 @@ step tile_slices openroad_check scripts/checks/bitslice.tcl DB=build/tile/7_plac
 step tile_early signoff run signoff/txmap_tile.toml --early build/tile/7_place.odb --out $out/so_tile_early -j "$threads"
 
 # TOP THROUGH PLACEMENT
-step top_place make top-abstract top-place THREADS="$threads"
+# The top is placed on the placed tile's views, with estimated parasitics.
+step top_place make top-abstract top-place THREADS="$threads" TILE_VIEW_DB=build/tile/7_place.odb TILE_VIEW_SPEF=
 step top_channels openroad_check scripts/checks/channels.tcl DB=build/top/7_place.odb
 step top_vt openroad_check scripts/checks/vt_share.tcl DB=build/top/7_place.odb
 step top_early signoff run signoff/txmap.toml --early build/top/7_place.odb --out $out/so_top_early -j "$threads"

@@ -43,6 +43,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10
 join_fences
 detailed_placement
+global_route -end_incremental
+
+# That round reroutes the clock nets whose sinks moved, and some leaf nets
+# came back 40 ps slower at FF (hold -15.8 ps on 79 endpoints), so hold is
+# repaired once more on the final routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+join_fences
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/11_grt_congestion_final.rpt
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

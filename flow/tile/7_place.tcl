@@ -48,6 +48,28 @@ proc join_fences {} {
   puts "fences: $joined new cells joined"
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer between each switching input and the logic; two
+# label bits also feed a gate straight from the pin. The clock gets its root
+# buffers with the tree.
+set buffer_cell [lindex $buffer 0]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set pin [$bterm getBBox]
+  insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+    -location [list [ord::dbu_to_microns [$pin xCenter]] [ord::dbu_to_microns [expr {[$pin yCenter] + 1000}]]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 estimate_parasitics -placement
 repair_design
 join_fences

@@ -131,14 +131,18 @@ dict for {name list} [net_pins] {
   incr stale
 }
 
-# The router stopped with DRT-1231 on a scan-enable pin in the north row that
-# the edits did not touch, so the scan-enable nets are routed again too.
+puts "nets changed: $stale"
+
+# An incremental route stopped with DRT-1231 on pins that the edits did not
+# touch, on another net each time (top_eco_1). Every signal wire is routed
+# again from the kept guides; the clock nets keep theirs.
+set rerouted 0
 foreach net [$block getNets] {
-  if {![string match scan_en* [$net getName]]} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr stale
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-puts "nets to reroute: $stale"
+puts "signal nets to reroute: $rerouted"
 
 # ROUTE
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/15_eco_congestion.rpt

@@ -24,7 +24,7 @@ if {$tree_built} { set_propagated_clock [all_clocks] }
 puts "tile clock tree built: $tree_built"
 
 source $rc_script
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
