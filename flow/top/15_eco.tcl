@@ -88,7 +88,9 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $port_buffers"
 
 # SLEW REPAIR
-repair_design -slew_margin 10
+# With a 10% margin five pins came back over the limit once their nets were
+# routed again (top_eco_3).
+repair_design -slew_margin 20
 
 # HOLD REPAIR
 # The fast corner leads; the margin covers the change in the rerouted nets.
