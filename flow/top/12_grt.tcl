@@ -28,11 +28,12 @@ global_route -congestion_report_file $::env(REPORT_DIR)/12_grt_congestion.rpt -v
 
 # REPAIR ON ROUTED PARASITICS
 # The last setup and hold misses are taken up with the wires that the router
-# chose; the changed nets are routed again incrementally.
+# chose; the changed nets are routed again incrementally. Slew keeps a 20%
+# margin, since the routed top had 259 pins over the limit (top_route_1).
 set hold_margin 12
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -139,16 +139,20 @@ puts "nets changed: $stale"
 # touch, on another net each time (top_eco_1). Every signal wire is routed
 # again from the kept guides; the clock nets keep theirs.
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+if {$stale} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
 }
 puts "signal nets to reroute: $rerouted"
 
 # ROUTE
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/15_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/15_eco_drc.rpt -save_guide_updates -verbose 1
+if {$rerouted} {
+  detailed_route -output_drc $::env(REPORT_DIR)/15_eco_drc.rpt -save_guide_updates -verbose 1
+}
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -160,6 +160,43 @@ detailed_placement
 # cut rows. The cells are legal in their fences by now, so the fences go.
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic it
+# meets. The AHB-Lite inputs and outputs that still meet logic directly get
+# one at the pin, so the routed top needs no ECO for them.
+set buffer_cell [lindex $buffer 0]
+set core [ord::get_db_core]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk hclk}} continue
+  if {[sta::pin_sim_logic_value [sta::find_pin [$bterm getName]]] ne "X"} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 1000)}]
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set name "port_buffer_$port_buffers"
+  if {$input} {
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location \
+      -buffer_name $name -net_name ${name}_net
+  } else {
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -location $location \
+      -buffer_name $name -net_name ${name}_net
+  }
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+detailed_placement
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
