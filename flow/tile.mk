@@ -79,8 +79,8 @@ $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/13_final.odb flow/tile/14_abstract.tcl
 	$(RECORD_INPUTS)
 
 # One session for each corner, with the functional constraints.
-$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/13_final.odb flow/tile/14_liberty.tcl $(TILE_SDC)
-	$(TILE_ENV) INPUT=$< OUTPUT=$@ CORNER=$* SDC=$(TILE_SDC) \
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/13_final.odb $(TILE_BUILD)/$(TILE).spef flow/tile/14_liberty.tcl $(TILE_SDC)
+	$(TILE_ENV) INPUT=$< OUTPUT=$@ CORNER=$* SDC=$(TILE_SDC) SPEF=$(TILE_BUILD)/$(TILE).spef \
 	  $(TILE_OPENROAD) -log $(TILE_LOGS)/14_liberty_$*.log flow/tile/14_liberty.tcl
 	$(RECORD_INPUTS)
 

@@ -48,13 +48,21 @@ $(TOP_LOGS):
 # TILE VIEWS
 # One session per corner; sign-off also reads the typical view. The LEF
 # comes from the slow session.
-$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
+# The source of the views is recorded by content, so that a change of
+# TILE_VIEW_DB or TILE_VIEW_SPEF alone rebuilds them.
+.PHONY: FORCE
+FORCE:
+
+$(TOP_BUILD)/tile_view.src: FORCE | $(TOP_LOGS)
+	@echo "$(TILE_VIEW_DB) $(TILE_VIEW_SPEF)" | cmp -s - $@ || echo "$(TILE_VIEW_DB) $(TILE_VIEW_SPEF)" > $@
+
+$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TOP_BUILD)/tile_view.src flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
 	$(TOP_ENV) CORNER=SS INPUT=$< OUTPUT=$(TILE_LIB_SS) LEF=$(TILE_LEF) SPEF=$(TILE_VIEW_SPEF) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/1_abstract_SS.log flow/top/1_abstract.tcl
 	python3 scripts/restamp.py record $(TILE_LIB_SS) $^
 	python3 scripts/restamp.py record $(TILE_LEF) $^
 
-$(TOP_BUILD)/txmap_tile_%.lib: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
+$(TOP_BUILD)/txmap_tile_%.lib: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TOP_BUILD)/tile_view.src flow/top/1_abstract.tcl $(TOP_FLOW) | $(TOP_LOGS)
 	$(TOP_ENV) CORNER=$* INPUT=$< OUTPUT=$@ SPEF=$(TILE_VIEW_SPEF) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/1_abstract_$*.log flow/top/1_abstract.tcl
 	$(RECORD_INPUTS)

@@ -6,7 +6,8 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The SLVT clock cells need SLVT fillers beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 
@@ -16,7 +17,7 @@ check_placement -verbose
 set final $::env(BUILD_DIR)/$::env(DESIGN)
 write_db $::env(OUTPUT)
 write_def $final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $final.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $final.v
 
 # PARASITICS
 read_corner_libraries {LVT SLVT}
@@ -26,6 +27,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final.spef
 
 # REPORTS
+# Timed on the SPEF read back for each corner. On the extraction left in the
+# session the tile's fast hold read 11 ps worse and its clock 70 ps earlier
+# (tile_route_3).
+foreach corner {slow fast} { read_spef -corner $corner $final.spef }
 report_summary 13_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

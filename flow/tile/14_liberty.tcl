@@ -14,7 +14,9 @@ set ::writing_views 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The final stage's SPEF, read back. With the extraction left in the session
+# the view's clock came out 70 ps early (tile_route_3).
+read_spef $::env(SPEF)
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(OUTPUT)
 
 # CLOCK INSERTION

@@ -35,6 +35,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup
+detailed_placement
+global_route -end_incremental
+
+# Hold gets a round of its own: in the same incremental round as the slew
+# repair, the router stopped on an edge whose usage had wrapped below zero
+# (GRT-0229, usage 65534).
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_grt_congestion_final.rpt

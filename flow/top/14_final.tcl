@@ -27,6 +27,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final.spef
 
 # REPORTS
+# Timed on the SPEF read back for each corner. On the extraction left in the
+# session the tile's fast hold read 11 ps worse and its clock 70 ps earlier
+# (tile_route_3).
+foreach corner {slow fast} { read_spef -corner $corner $final.spef }
 report_summary 14_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

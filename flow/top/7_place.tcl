@@ -163,8 +163,10 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic it
-# meets. The AHB-Lite inputs and outputs that still meet logic directly get
-# one at the pin, so the routed top needs no ECO for them.
+# meets. The ports that still meet logic directly get one at the pin, so the
+# routed top needs no ECO for them. Later repair would take them out again,
+# and its incremental global route then stopped with an edge usage wrapped
+# below zero (GRT-0229), so they are held.
 set buffer_cell [lindex $buffer 0]
 set core [ord::get_db_core]
 set port_buffers 0
@@ -193,6 +195,7 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -location $location \
       -buffer_name $name -net_name ${name}_net
   }
+  [$block findInst $name] setDoNotTouch 1
   incr port_buffers
 }
 puts "port buffers: $port_buffers"
