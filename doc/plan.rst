@@ -579,6 +579,8 @@ ports                            budget    reason
                                            about 100 um along the strip
 ``sym_out``, ``smp_out``         300 ps    wire to the collect or output row and the
                                            top register's setup
+``scan_in``, ``scan_out``        300 ps    chain link to the next tile or to a
+                                           lockup latch in the strip
 ================================ ========= =======================================
 
 Top and die

@@ -118,9 +118,10 @@ $(TOP_BUILD)/$(TOP).def $(TOP_BUILD)/$(TOP).v $(TOP_BUILD)/$(TOP).spef: $(TOP_BU
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_GDS ?= $(wildcard $(BUILD)/tile/txmap_tile.gds)
 
-$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/$(TOP).def flow/common/stream.py $(TILE_GDS)
+$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/$(TOP).def flow/common/stream.py $(TILE_GDS) $(TILE_LEF)
 	klayout -b -r flow/common/stream.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd tech_lef=$(PLATFORM)/lef/asap7_tech_1x_201209.lef -rd def=$< -rd top=$(TOP) -rd out=$@ \
+	  -rd tech_lef=$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  -rd lefs="$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_LEF)" -rd def=$< -rd top=$(TOP) -rd out=$@ \
 	  -rd gds="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_GDS)" \
 	  $(if $(TILE_GDS),,-rd abstract=txmap_tile) > $(TOP_LOGS)/gds.log 2>&1
 	$(RECORD_INPUTS)

@@ -43,3 +43,11 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["sym_out*", "smp_out*"]
 output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.3]

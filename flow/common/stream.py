@@ -1,14 +1,16 @@
 import pya
 
-# klayout -b -r stream.py -rd tech=LYT -rd tech_lef=LEF -rd def=DEF -rd gds="A.gds B.gds" \
-#   -rd top=NAME -rd out=GDS [-rd abstract="CELL ..."]
+# klayout -b -r stream.py -rd tech=LYT -rd tech_lef=LEF -rd lefs="A.lef B.lef" -rd def=DEF \
+#   -rd gds="A.gds B.gds" -rd top=NAME -rd out=GDS [-rd abstract="CELL ..."]
 technology = pya.Technology()
 technology.load(globals()["tech"])
 options = technology.load_layout_options
 
 # The platform's .lyt finds its technology LEF relative to the DEF's folder,
 # which would drop every via of a DEF written elsewhere.
-options.lefdef_config.lef_files = [globals()["tech_lef"]]
+# The cells' LEFs give their sizes, without which a flipped cell lands a
+# cell height or width away from its place.
+options.lefdef_config.lef_files = [globals()["tech_lef"]] + globals()["lefs"].split()
 
 layout = pya.Layout()
 layout.read(globals()["def"], options)

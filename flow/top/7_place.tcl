@@ -164,7 +164,8 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic it
 # meets. The ports that still meet logic directly get one at the pin, so the
-# routed top needs no ECO for them. Later repair would take them out again,
+# routed top needs no ECO for them. The scan ports get theirs when the chains
+# and the scan-enable tree are built. Later repair would take them out again,
 # and its incremental global route then stopped with an edge usage wrapped
 # below zero (GRT-0229), so they are held.
 set buffer_cell [lindex $buffer 0]
@@ -172,7 +173,7 @@ set core [ord::get_db_core]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in {clk hclk}} continue
+  if {$net eq "NULL" || [$bterm getName] in {clk hclk} || [string match scan_* [$bterm getName]]} continue
   if {[sta::pin_sim_logic_value [sta::find_pin [$bterm getName]]] ne "X"} continue
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set bare 0
@@ -195,10 +196,16 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -location $location \
       -buffer_name $name -net_name ${name}_net
   }
-  [$block findInst $name] setDoNotTouch 1
   incr port_buffers
 }
-puts "port buffers: $port_buffers"
+set held 0
+foreach inst [$block getInsts] {
+  if {![string match *port_buffer_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr held
+}
+puts "port buffers: $port_buffers, $held held"
+if {$held != $port_buffers} { error "$port_buffers port buffers inserted, $held found by name" }
 detailed_placement
 check_placement -verbose
 global_connect
