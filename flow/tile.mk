@@ -11,7 +11,7 @@ TILE_ENV = DESIGN=$(TILE) FLOW_DIR=flow BUILD_DIR=$(TILE_BUILD) REPORT_DIR=$(TIL
 TILE_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: tile-synth tile-scan tile-floorplan tile-pins tile-pdn tile-slices tile-place
-.PHONY: tile-stitch tile-cts tile-repair tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-signoff
+.PHONY: tile-stitch tile-cts tile-repair tile-grt tile-route tile-final tile-gds tile-views tile-signoff
 .PHONY: tile-check tile-early tile-clean
 
 tile-synth:     $(TILE_BUILD)/1_synth.v
@@ -26,7 +26,6 @@ tile-cts:       $(TILE_BUILD)/9_cts.odb
 tile-repair:    $(TILE_BUILD)/10_repair.odb
 tile-grt:       $(TILE_BUILD)/11_grt.odb
 tile-route:     $(TILE_BUILD)/12_route.odb
-tile-eco:       $(TILE_BUILD)/12_eco.odb
 tile-final:     $(TILE_BUILD)/13_final.odb
 tile-gds:       $(TILE_BUILD)/$(TILE).gds
 tile-views:     $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_SS.lib $(TILE_BUILD)/$(TILE)_FF.lib
@@ -60,8 +59,7 @@ $(eval $(call tile_stage,9_cts,$(TILE_BUILD)/8_stitch.odb,$(TILE_SDC) flow/tile/
 $(eval $(call tile_stage,10_repair,$(TILE_BUILD)/9_cts.odb,$(TILE_SDC) flow/tile/common.tcl))
 $(eval $(call tile_stage,11_grt,$(TILE_BUILD)/10_repair.odb,$(TILE_SDC) flow/tile/common.tcl))
 $(eval $(call tile_stage,12_route,$(TILE_BUILD)/11_grt.odb))
-$(eval $(call tile_stage,12_eco,$(TILE_BUILD)/12_route.odb,$(TILE_SDC) flow/tile/common.tcl))
-$(eval $(call tile_stage,13_final,$(TILE_BUILD)/12_eco.odb,$(TILE_SDC) flow/tile/common.tcl))
+$(eval $(call tile_stage,13_final,$(TILE_BUILD)/12_route.odb,$(TILE_SDC) flow/tile/common.tcl))
 
 # The DEF, netlist and SPEF come out of the final stage with its database.
 $(TILE_BUILD)/$(TILE).def $(TILE_BUILD)/$(TILE).v $(TILE_BUILD)/$(TILE).spef: $(TILE_BUILD)/13_final.odb

@@ -21,7 +21,7 @@ read_constraints
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 
 # Hold gets 12 ps over the 8 ps uncertainty, as flat timing reads a few

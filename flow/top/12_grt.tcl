@@ -34,7 +34,7 @@ set hold_margin 12
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 

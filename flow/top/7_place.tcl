@@ -165,9 +165,9 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # Sign-off wants a buffer between every switching port and the logic it
 # meets. The ports that still meet logic directly get one at the pin, so the
 # routed top needs no ECO for them. The scan ports get theirs when the chains
-# and the scan-enable tree are built. Later repair would take them out again,
-# and its incremental global route then stopped with an edge usage wrapped
-# below zero (GRT-0229), so they are held.
+# and the scan-enable tree are built. Later setup repair leaves buffers in
+# place, since taking them out again had stopped its incremental global
+# route on an edge usage wrapped below zero (GRT-0229).
 set buffer_cell [lindex $buffer 0]
 set core [ord::get_db_core]
 set port_buffers 0
@@ -198,14 +198,7 @@ foreach bterm [$block getBTerms] {
   }
   incr port_buffers
 }
-set held 0
-foreach inst [$block getInsts] {
-  if {![string match *port_buffer_* [$inst getName]]} continue
-  $inst setDoNotTouch 1
-  incr held
-}
-puts "port buffers: $port_buffers, $held held"
-if {$held != $port_buffers} { error "$port_buffers port buffers inserted, $held found by name" }
+puts "port buffers: $port_buffers"
 detailed_placement
 check_placement -verbose
 global_connect
