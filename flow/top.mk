@@ -18,7 +18,7 @@ TILE_LIB_TT  := $(TOP_BUILD)/txmap_tile_TT.lib
 TILE_LIB_FF  := $(TOP_BUILD)/txmap_tile_FF.lib
 
 TOP_ENV = DESIGN=$(TOP) FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports \
-          TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
+          TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT)
 TOP_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: top-abstract top-synth top-scan top-floorplan top-pins top-pdn top-place
@@ -104,7 +104,7 @@ $(eval $(call top_stage,14_final,$(TOP_BUILD)/13_route.odb,$(TOP_SDC) flow/top/c
 $(TOP_BUILD)/14_final.spef: $(TOP_BUILD)/14_final.odb
 
 $(TOP_BUILD)/15_eco.odb: $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.spef flow/top/15_eco.tcl $(TOP_FLOW) \
-                         $(TOP_SDC) flow/top/common.tcl | $(TOP_LOGS)
+                         $(TOP_SDC) flow/top/common.tcl $(TILE_LIB_TT) | $(TOP_LOGS)
 	$(TOP_ENV) INPUT=$< SPEF=$(TOP_BUILD)/14_final.spef OUTPUT=$@ SDC=$(TOP_SDC) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/15_eco.log flow/top/15_eco.tcl
 	$(RECORD_INPUTS)

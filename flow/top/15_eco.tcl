@@ -3,7 +3,15 @@ source $::env(FLOW_DIR)/top/config.tcl
 source $::env(FLOW_DIR)/top/common.tcl
 
 read_db $::env(INPUT)
-read_corner_libraries {LVT}
+# Sign-off times hold at TT as well, which the earlier stages leave out, so
+# the ECO loads the typical corner too.
+define_corners slow fast typical
+source $platform_dir/liberty_suppressions.tcl
+foreach {corner tag} {slow SS fast FF typical TT} {
+  foreach lib [liberty_files $tag LVT] { read_liberty -corner $corner $lib }
+  read_liberty -corner $corner [driver_liberty $tag]
+  read_liberty -corner $corner $::env(TILE_LIB_$tag)
+}
 set ::clock_tree_built 1
 read_constraints
 
@@ -15,7 +23,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # EXTRACTED PARASITICS
 # The final stage's SPEF is the one that sign-off extracts; ASAP7 has one
 # rule set, so both corners read it.
-foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
+foreach corner {slow fast typical} { read_spef -corner $corner $::env(SPEF) }
 report_summary 15_eco_input
 puts "15_eco_input: [sta::max_slew_violation_count] slew misses, [sta::endpoint_violation_count min] hold misses"
 
@@ -172,7 +180,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final.spef
 
 # REPORTS
-foreach corner {slow fast} { read_spef -corner $corner $final.spef }
+foreach corner {slow fast typical} { read_spef -corner $corner $final.spef }
 report_summary 15_eco
 puts "15_eco: [sta::max_slew_violation_count] slew misses, [sta::endpoint_violation_count min] hold misses"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
