@@ -1,0 +1,17 @@
+name,figure,value
+txmap_tile,bench_latency_cycles,14
+txmap_tile,bench_symbols_per_cycle,32
+txmap_tile,bench_workload_end_ns,7659
+txmap_tile,bench_workload_start_ns,4659
+txmap_tile,cell_area_um2,3493.69
+txmap_tile,core_area_um2,6088.61
+txmap_tile,die_area_um2,6177.49
+txmap_tile,excepted_endpoints,0
+txmap_tile,exceptions,2
+txmap_tile,hold_slack_ns,0.002473
+txmap_tile,period_ns,1
+txmap_tile,power_mw,12.2225
+txmap_tile,setup_slack_ns,0.095282
+txmap_tile,synth_cells,24974
+txmap_tile,timed_endpoints,15096
+txmap_tile,wire_length_um,185695
