@@ -8,8 +8,10 @@ is a fault that held for the plan, with the fix that the specification now
 carries and the test or run that covers it. A row is closed only when its test
 or run has passed. Status is as of the bench, coverage and mutant runs on the
 frozen RTL (runs/bench_mutants_1.rst) and the placed and globally routed
-layouts, and the gate-level runs of the routed top; rows R6 to R8 wait for
-the routed tile and the insertion figure over both levels.
+layouts, the gate-level runs of the routed top, and the routed tile
+(tile_route_3). The routed tile meets R7's tile target (latest flop 185.7 ps
+after the pin at SS), but rows R6 to R8 stay open until the insertion and
+skew over both levels and flat timing pass on the routed top.
 
 ================ ======== ==================================================== ==================================================== ============================================== ==========
 row              severity failing case                                         fix                                                  covered by                                     status

@@ -131,5 +131,5 @@ mode = "func"
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 12.932, 35.0], ["M9", 12.932, 85.0], ["M9", 12.932, 135.0], ["M9", 62.932, 35.0], ["M9", 62.932, 85.0], ["M9", 62.932, 135.0], ["M9", 112.932, 35.0], ["M9", 112.932, 85.0], ["M9", 112.932, 135.0], ["M9", 162.932, 35.0], ["M9", 162.932, 85.0], ["M9", 162.932, 135.0], ["M9", 212.932, 35.0], ["M9", 212.932, 85.0], ["M9", 212.932, 135.0], ["M9", 262.932, 35.0], ["M9", 262.932, 85.0], ["M9", 262.932, 135.0], ["M9", 312.932, 35.0], ["M9", 312.932, 85.0], ["M9", 312.932, 135.0], ["M9", 362.932, 35.0], ["M9", 362.932, 85.0], ["M9", 362.932, 135.0], ["M9", 412.932, 35.0], ["M9", 412.932, 85.0], ["M9", 412.932, 135.0], ["M9", 462.932, 35.0], ["M9", 462.932, 85.0], ["M9", 462.932, 135.0], ["M9", 512.932, 35.0], ["M9", 512.932, 85.0], ["M9", 512.932, 135.0], ["M9", 562.932, 35.0], ["M9", 562.932, 85.0], ["M9", 562.932, 135.0], ["M9", 612.932, 35.0], ["M9", 612.932, 85.0], ["M9", 612.932, 135.0]]
-sources.VSS = [["M9", 41.132, 60.0], ["M9", 41.132, 110.0], ["M9", 41.132, 160.0], ["M9", 91.132, 60.0], ["M9", 91.132, 110.0], ["M9", 91.132, 160.0], ["M9", 141.132, 60.0], ["M9", 141.132, 110.0], ["M9", 141.132, 160.0], ["M9", 191.132, 60.0], ["M9", 191.132, 110.0], ["M9", 191.132, 160.0], ["M9", 241.132, 60.0], ["M9", 241.132, 110.0], ["M9", 241.132, 160.0], ["M9", 291.132, 60.0], ["M9", 291.132, 110.0], ["M9", 291.132, 160.0], ["M9", 341.132, 60.0], ["M9", 341.132, 110.0], ["M9", 341.132, 160.0], ["M9", 391.132, 60.0], ["M9", 391.132, 110.0], ["M9", 391.132, 160.0], ["M9", 441.132, 60.0], ["M9", 441.132, 110.0], ["M9", 441.132, 160.0], ["M9", 491.132, 60.0], ["M9", 491.132, 110.0], ["M9", 491.132, 160.0], ["M9", 541.132, 60.0], ["M9", 541.132, 110.0], ["M9", 541.132, 160.0], ["M9", 591.132, 60.0], ["M9", 591.132, 110.0], ["M9", 591.132, 160.0], ["M9", 641.132, 60.0], ["M9", 641.132, 110.0], ["M9", 641.132, 160.0]]
+sources.VDD = [["M9", 16.132, 35.0], ["M9", 16.132, 85.0], ["M9", 16.132, 135.0], ["M9", 66.132, 35.0], ["M9", 66.132, 85.0], ["M9", 66.132, 135.0], ["M9", 116.132, 35.0], ["M9", 116.132, 85.0], ["M9", 116.132, 135.0], ["M9", 166.132, 35.0], ["M9", 166.132, 85.0], ["M9", 166.132, 135.0], ["M9", 216.132, 35.0], ["M9", 216.132, 85.0], ["M9", 216.132, 135.0], ["M9", 266.132, 35.0], ["M9", 266.132, 85.0], ["M9", 266.132, 135.0], ["M9", 316.132, 35.0], ["M9", 316.132, 85.0], ["M9", 316.132, 135.0], ["M9", 366.132, 35.0], ["M9", 366.132, 85.0], ["M9", 366.132, 135.0], ["M9", 416.132, 35.0], ["M9", 416.132, 85.0], ["M9", 416.132, 135.0], ["M9", 466.132, 35.0], ["M9", 466.132, 85.0], ["M9", 466.132, 135.0], ["M9", 516.132, 35.0], ["M9", 516.132, 85.0], ["M9", 516.132, 135.0], ["M9", 566.132, 35.0], ["M9", 566.132, 85.0], ["M9", 566.132, 135.0], ["M9", 616.132, 35.0], ["M9", 616.132, 85.0], ["M9", 616.132, 135.0]]
+sources.VSS = [["M9", 37.932, 60.0], ["M9", 37.932, 110.0], ["M9", 37.932, 160.0], ["M9", 87.932, 60.0], ["M9", 87.932, 110.0], ["M9", 87.932, 160.0], ["M9", 137.932, 60.0], ["M9", 137.932, 110.0], ["M9", 137.932, 160.0], ["M9", 187.932, 60.0], ["M9", 187.932, 110.0], ["M9", 187.932, 160.0], ["M9", 237.932, 60.0], ["M9", 237.932, 110.0], ["M9", 237.932, 160.0], ["M9", 287.932, 60.0], ["M9", 287.932, 110.0], ["M9", 287.932, 160.0], ["M9", 337.932, 60.0], ["M9", 337.932, 110.0], ["M9", 337.932, 160.0], ["M9", 387.932, 60.0], ["M9", 387.932, 110.0], ["M9", 387.932, 160.0], ["M9", 437.932, 60.0], ["M9", 437.932, 110.0], ["M9", 437.932, 160.0], ["M9", 487.932, 60.0], ["M9", 487.932, 110.0], ["M9", 487.932, 160.0], ["M9", 537.932, 60.0], ["M9", 537.932, 110.0], ["M9", 537.932, 160.0], ["M9", 587.932, 60.0], ["M9", 587.932, 110.0], ["M9", 587.932, 160.0], ["M9", 637.932, 60.0], ["M9", 637.932, 110.0], ["M9", 637.932, 160.0]]
