@@ -9,9 +9,11 @@ carries and the test or run that covers it. A row is closed only when its test
 or run has passed. Status is as of the bench, coverage and mutant runs on the
 frozen RTL (runs/bench_mutants_1.rst) and the placed and globally routed
 layouts, the gate-level runs of the routed top, and the routed tile
-(tile_route_3). The routed tile meets R7's tile target (latest flop 185.7 ps
-after the pin at SS), but rows R6 to R8 stay open until the insertion and
-skew over both levels and flat timing pass on the routed top.
+(tile_route_3) and top (top_route_2). On the routed top, skew over both
+levels is 98.0 ps at SS and flat timing has no hold miss (+4.1 ps at FF),
+which closes R6; the trunk and bars routed with no overflow and the top
+passes routing and DRC, which closes R8. R7 stays open: the tile meets its
+200 ps target (185.7 ps), but insertion over both levels is 619.7 ps.
 
 ================ ======== ==================================================== ==================================================== ============================================== ==========
 row              severity failing case                                         fix                                                  covered by                                     status
@@ -34,12 +36,12 @@ clock gates               register behind its clock gate, so mute could        s
 R5 neighbour's   high     A muted neighbour's permutation reload reached an    The links are not muted; every block of the row is   Bench run neighbour: the emulated neighbour's  closed
 table load                unmuted block over the links for about 1,000         muted before any block's table load and unmuted      table changes while muted; the first unmuted
                           cycles.                                              after the last. Stated in the integration notes.     word is bit-exact.
-R6 clock         high     Equal clock leaves put top registers about 140 ps    Balance at the flops: each tile pin is fed early     Own insertion and skew script on the routed    open
+R6 clock         high     Equal clock leaves put top registers about 140 ps    Balance at the flops: each tile pin is fed early     Own insertion and skew script on the routed    closed
 balance                   ahead of tile flops: skew over 100 ps and about      by the tile's pin-to-flop insertion from its         top with tiles; flat timing, hold at FF, on
                           2,800 hold misses at FF.                             Liberty view, the top's clusters delayed to match.   top-to-tile paths.
 R7 insertion     medium   A north-row leaf put tile flops at about 615 ps,     Tile pins on the shortest leaves, tile pin-to-flop   Tile run: pin-to-flop insertion at SS. Top     open
 budget                    over 600.                                            insertion at most 200 ps as a tile target.           run: the insertion script.
-R8 clock trunk   medium   The trunk was planned east-west on M7, a vertical    Trunk and bars on M6 in the south strip, M7 only     Top clock tree and global route with no        open
+R8 clock trunk   medium   The trunk was planned east-west on M7, a vertical    Trunk and bars on M6 in the south strip, M7 only     Top clock tree and global route with no        closed
 layer                     layer that also carries power straps.                for vertical legs in the channels.                   clock overflow; routing and DRC at sign-off.
 S1 label         high     The plan did not say which label bits the table      The specification fixes the permuted bits            Model unit tests on the worked labels and      closed
 mapping                   permutes or how the 13 bits form the coordinates.    (label[5:0]), each coordinate's bits, width and      the bijection; golden bench run against the

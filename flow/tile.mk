@@ -97,7 +97,7 @@ tile-check: $(TILE_BUILD)/7_place.odb
 # SIGN-OFF
 TILE_SIGNOFF ?= signoff/$(TILE).toml
 tile-signoff: $(TILE_BUILD)/$(TILE).gds $(TILE_BUILD)/$(TILE).v
-	$(SIGNOFF) run $(TILE_SIGNOFF) --out $(TILE_BUILD)/so_full -j $(THREADS)
+	$(SIGNOFF) run $(TILE_SIGNOFF) -j $(THREADS)
 
 tile-early: $(TILE_BUILD)/7_place.odb
 	$(SIGNOFF) run signoff/txmap_tile.toml --early $< --out $(TILE_BUILD)/so_early -j $(THREADS)

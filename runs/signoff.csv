@@ -1,4 +1,21 @@
 name,figure,value
+txmap,bench_latency_cycles,14
+txmap,bench_symbols_per_cycle,32
+txmap,bench_workload_end_ns,7659
+txmap,bench_workload_start_ns,4659
+txmap,cell_area_um2,3214.79
+txmap,core_area_um2,110889
+txmap,die_area_um2,111748
+txmap,excepted_endpoints,140
+txmap,exceptions,18
+txmap,hold_slack_ns,0.010032
+txmap,max_delays_ns,5.5
+txmap,period_ns,1
+txmap,power_mw,19.4526
+txmap,setup_slack_ns,0.049097
+txmap,synth_cells,14255
+txmap,timed_endpoints,33394
+txmap,wire_length_um,178734
 txmap_tile,bench_latency_cycles,14
 txmap_tile,bench_symbols_per_cycle,32
 txmap_tile,bench_workload_end_ns,7659

@@ -36,7 +36,7 @@ Parasitics in the final reports and views
 The final stage's report first read hold -8.9 ps at FF, and the views gave
 a clock tree of 75 to 104 ps at SS, both on the extraction left in the
 session. Read back from the SPEF for each corner, the same database has no
-hold miss (+2.5 ps at FF) and a tree of 121.5 to 176.8 ps, which matches the
+hold miss (+2.5 ps at FF) and a tree of 121.5 to 176.8 ps, in line with the
 arrivals at the flops in a separate session (135.7 to 185.7 ps with the 5%
 derate). The final stage, the tile's views and the top's views now all read
 the SPEF.
@@ -88,3 +88,20 @@ Own checks on this tile: the bit-slice check passes (372 registers, worst
 0.945 um), SLVT 479 of 26,168 cells (1.8%), and the scan shift simulation
 flushes all four chains of the routed netlist (898 flops each, 0
 mismatches).
+
+Root buffers on the strap, in the tree stage
+--------------------------------------------
+
+The same move was then made where the tree is built (stage 9 places the
+root buffers centred on the VDD strap nearest the pin), in a separate
+checkout and build folder, and stages 9 to 13 were run again on the same
+placement (6 threads). The router reached 0 violations, and sign-off's
+power, ir, slack and clocks on that tile read:
+
+::
+
+    ir_drop_pct 0.7725 (at most 0.8), clock_latency_ns 0.1634
+    setup_slack_ns 0.086555, hold_slack_ns 0.002569
+
+That tile is not in this release: its views differ, so the top would have
+to be rebuilt on them, which did not fit.

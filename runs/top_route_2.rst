@@ -66,3 +66,56 @@ Insertion is 20 ps better than in top_route_1 (638 ps) and still over. The
 latest flops are the tiles' latest, 36 ps after their tile's mean, on top of
 a balance that matches branch means. Lowering it needs the top's trunk and
 bars faster or the tile's spread smaller; both mean another tree and route.
+
+ECO and sign-off
+----------------
+
+The ECO stage put a buffer on no port (the placement stage had), resized 29
+cells for slew and added one hold buffer, then routed every signal net again
+from the kept guides:
+
+::
+
+    15_eco_input: 2 slew misses, 0 hold misses
+    nets changed: 60
+    signal nets to reroute: 21923
+    violations by pass: 11800, 8717, 1181, 882, 127, 51, 13, 12, 12, 0
+    15_eco: WNS 57.1 ps, TNS 0.0 ps, hold WNS 7.7 ps, 19935 top cells, 3214.8 um2
+    15_eco: 0 slew misses, 0 hold misses
+
+``signoff run signoff/txmap.toml --record`` (whole, 8 threads) on
+``15_eco.odb`` and the merged GDS. Every check that ran passed except ir
+and the rows of the open list that no longer fail, which were taken out:
+slack, clocks, electrical, sdc, constrained, exceptions, corners,
+parasitics, placement, grid, routing, antenna, macros, structure, equiv,
+rtl, crossings, bench, gatesim, coverage, mutants, power and LVS.
+
+The ir check stopped first on the bump list, whose points no longer lay on
+the mesh's M9 straps (the straps had moved 3.2 um since the list was
+written). On the current straps (``--only power,ir``):
+
+::
+
+    fail drop/VDD: 2.0268 % (at most 1.2), 12.8 mV at hold4679 (659.043, 6.75)
+    fail drop/VSS: 41.494 % (at most 1.2), 261 mV at clk_tile_5 (227.961, 7.02)
+
+The VSS drop covers the whole south strip, from 84 mV at the west end to
+261 mV under tiles 4 to 11, and 3,885 cell pins are over 50 mV. The strip's
+VDD and VSS have the same shapes and vias in count (one M6 strap, 128 M6 to
+M7 vias each), so the cause is not found yet. It needs the grid stage
+reworked and the top routed again.
+
+Own checks on the routed netlists and SPEFs of both levels:
+
+================================ ======================================================
+check                            result
+================================ ======================================================
+flat timing, func, SS            pass: setup +36.0 ps, hold +19.5 ps
+flat timing, func, FF            pass: setup +229.7 ps, hold +4.1 ps
+flat timing, shift, SS           pass: setup +780.7 ps, hold +28.6 ps
+flat timing, shift, FF           pass: setup +853.3 ps, hold +3.4 ps
+insertion and skew, SS           fail: 619.7 ps (limit 600), skew 98.0 ps (limit 100)
+scan shift, top with its tiles   pass: 21 chains, 14,589 bits, 0 mismatches
+channels                         pass: 1.728 um
+SLVT share                       pass: top 0 of 19,935 cells; tile 1.8%
+================================ ======================================================

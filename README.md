@@ -15,8 +15,10 @@ with the AHB-Lite slave, the table-load path, mute and the window exchange.
 through routing are done. The tile is routed with 0 router violations and
 its whole sign-off run passes every check but static IR drop, which is
 0.834% against the tile's 0.8% (runs/tile_route_3.rst). The top is routed
-on the routed tile's views; its open items are below and in
-signoff/pending.
+on the routed tile's views, and its whole run passes every check but
+static IR drop and the levels check, which waits on the tile
+(runs/top_route_2.rst). Clock insertion over both levels is 619.7 ps
+against 600 ps. The open items are below and in signoff/pending.
 
 ## Targets and results
 
@@ -27,22 +29,23 @@ signoff/pending.
 | bit-exact against the model | every sample | all twelve bench runs pass | signoff --only bench |
 | tile size | about 24,000 cells, T = 5 to 8 | 24,974 at T = 7 (23,560 logic cells routed) | tile_synth, tile_route_3 |
 | top size, own cells | about 12,000 | 14,255 | top_synth |
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +95.3 ps (sign-off, routed); top +49.8 ps routed (flow, tile by its views) | tile_route_3, top_route_2 |
-| hold at FF | no miss | tile +2.5 ps at FF (sign-off); top +1.6 ps at FF before its ECO (flow) | tile_route_3, top_route_2 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +95.3 ps, top +49.1 ps (sign-off, routed, tile by its views); flat over both levels +36.0 ps | tile_route_3, top_route_2 |
+| hold at FF | no miss | tile +2.5 ps, top +10.0 ps (sign-off, every corner); flat +4.1 ps at FF | tile_route_3, top_route_2 |
 | tile utilization, outline | 56%, 1:4 | 55.4% at floorplan (58.1% routed), 1:3.997 | tile_place_5, tile_route_3 |
 | channels between tiles | at most 12 um | 1.73 um | top_route_1 |
 | SLVT share | at most 28% | tile 1.8% (the clock tree), top 0% | tile_route_3, top_place_3 |
 | bit-slice registers from column centre | at most 2 um, routed | 0.945 um over 372 registers, routed | tile_route_3 |
-| clock insertion over both levels | at most 600 ps | 617.9 ps at SS | top_route_2 |
-| clock skew over both levels | at most 100 ps | 98.5 ps at SS | top_route_2 |
+| clock insertion over both levels | at most 600 ps | 619.7 ps at SS | top_route_2 |
+| clock skew over both levels | at most 100 ps | 98.0 ps at SS (own script); sign-off gives 106.1 ps for the top's own registers | top_route_2 |
 | tile pin-to-flop insertion (tile target) | at most 200 ps | 185.7 ps at SS, routed | tile_route_3 |
 | coverage | 90% lines and branches | 100% lines, 98.4% branches | signoff --only coverage |
 | mutants | 85% and 70% | 93% (28 of 30), 95% (19 of 20) | bench_mutants_1 |
-| equivalence, RTL against layout | proved | tile passes (routed); top passes (top_route_1) | tile_route_3 |
-| gate-level bench, random and all-ones starts | every run passes | tile passes (routed); top passes (top_route_1) | tile_route_3 |
-| static IR drop | 2% (0.8% tile, 1.2% top) | tile 0.834% | tile_route_3 |
-| DRC, LVS | clean | tile clean | tile_route_3 |
-| scan shift through every chain | every chain flushes | tile: 4 chains of 898, routed netlist | tile_route_3 |
+| equivalence, RTL against layout | proved | both levels pass, routed | tile_route_3, top_route_2 |
+| gate-level bench, random and all-ones starts | every run passes | both levels pass, routed netlists | tile_route_3, top_route_2 |
+| static IR drop | 2% (0.8% tile, 1.2% top) | tile 0.834%; top 2.03% on VDD, 41.5% on VSS | tile_route_3, top_route_2 |
+| DRC, LVS | clean | both levels clean (the top's deck on 228 of its 1,139 windows, as the command samples it) | tile_route_3, top_route_2 |
+| scan shift through every chain | every chain flushes | tile 4 chains, top 21 chains with its tiles, routed netlists | tile_route_3, top_route_2 |
+| flat timing, both levels and modes | no miss | pass at SS and FF in func and shift | top_route_2 |
 
 Figures come from the named records in runs/ (runs/runs.csv has every run,
 runs/signoff.csv the recorded sign-off figures).
@@ -98,8 +101,10 @@ rebuilt when the content of its inputs changes.
   ps), and the latest flops are each tile's latest, 36 ps after its mean
   (top_route_2). Closing it needs another round of both trees.
 - Static IR drop misses at both levels. The tile reads 0.834% against 0.8%,
-  at its two clock root buffers 3 um from a VDD strap; a trial with them on
-  the strap read 0.779%, but the fix needs a new tile route (tile_route_3).
+  at its two clock root buffers 3 um from a VDD strap. Placed on the strap
+  by the tree stage and routed afresh, a trial tile read 0.773% (setup +86.6
+  ps, hold +2.6 ps); that change needs the top rebuilt on its views and is
+  not in this release (tile_route_3).
   The top reads 2.03% on VDD and 41.5% on VSS against 1.2%, both in the
   south strip, where the VSS rails reach the bump mesh through a path of
   high resistance although the grid check finds them connected
