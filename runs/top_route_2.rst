@@ -100,10 +100,22 @@ written). On the current straps (``--only power,ir``):
     fail drop/VSS: 41.494 % (at most 1.2), 261 mV at clk_tile_5 (227.961, 7.02)
 
 The VSS drop covers the whole south strip, from 84 mV at the west end to
-261 mV under tiles 4 to 11, and 3,885 cell pins are over 50 mV. The strip's
-VDD and VSS have the same shapes and vias in count (one M6 strap, 128 M6 to
-M7 vias each), so the cause is not found yet. It needs the grid stage
-reworked and the top routed again.
+261 mV under tiles 4 to 11, and 3,885 cell pins are over 50 mV. The
+strip's VDD and VSS have the same shapes and vias in count (one M6 strap,
+128 M6 to M7 vias each), but the solver's currents show where VSS differs.
+The worst pins all sit on the strip's top rail (y = 7.02 um), a VSS rail,
+and the M2 to M3 stacks on that rail carry up to 0.42 mA each at three or
+four places along the strip, against at most 0.05 mA in any VDD stack:
+
+::
+
+    VSS M2-M3 stacks, largest: x 330.05, 535.23, 124.87 um at y 7.02, 0.423, 0.372, 0.313 mA
+    VDD M2-M3 stacks, largest: x 330.25 um at y 4.05, 0.050 mA
+
+So the M5 straps' stacks reach that rail at only a few points, and the top
+row's cells draw their ground along the 18 nm M1 and M2 rails. The grid
+stage must carry the stacks to the strip's top rail, and the top be routed
+again.
 
 Own checks on the routed netlists and SPEFs of both levels:
 

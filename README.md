@@ -106,9 +106,10 @@ rebuilt when the content of its inputs changes.
   ps, hold +2.6 ps); that change needs the top rebuilt on its views and is
   not in this release (tile_route_3).
   The top reads 2.03% on VDD and 41.5% on VSS against 1.2%, both in the
-  south strip, where the VSS rails reach the bump mesh through a path of
-  high resistance although the grid check finds them connected
-  (top_route_2). The top's grid must be reworked and the top routed again.
+  south strip. The strip's top VSS rail meets the M5 straps through only a
+  few via stacks, so its cells draw ground along the rails (top_route_2).
+  The top's grid stage must carry the stacks to that rail, and the top be
+  routed again.
 - The sign-off command's other checks pass on both routed levels (see
   signoff/pending for the open list, runs/top_route_2.rst and
   runs/tile_route_3.rst for the runs).
