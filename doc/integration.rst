@@ -76,6 +76,20 @@ both levels       63,477   469.2 ps   537.6 ps   499.1 ps   signoff_1
 Skew over both levels is 68.4 ps (limit 100 ps) and insertion 537.6 ps (limit
 600 ps), signoff_1.
 
+Hold between abutting blocks depends on the earliest arrival at the fast
+corner. The same script gives early arrivals, with the early derate, at both
+corners (insertion_ff_1, on the signoff_1 databases):
+
+====== ============================ ============================
+corner late arrivals, both levels   early arrivals, both levels
+====== ============================ ============================
+SS     469.2 to 537.6 ps            412.1 to 468.7 ps
+FF     328.5 to 401.9 ps            289.9 to 352.0 ps
+====== ============================ ============================
+
+The earliest flop at both corners is a west-edge window register of the top
+(``u_window.west[97]``).
+
 Every port budget counts from the mean clock arrival at the block's registers.
 The integrator's registers on a port path must be clocked at about that time.
 Any difference comes out of the setup budget where the outside register is
@@ -159,7 +173,7 @@ scan enable         ``scan_en`` in                            none    held at 0 
 ``shift`` both run at 10 ns from the tester and stay asynchronous. The
 functional budgets also apply in ``shift``, so each port sees the same
 conditions in both modes. ``scan_en`` has no budget, because each mode holds
-it constant, so it must settle before the first clock edge in the new mode.
+it constant; its settling time is given under Scan chains.
 
 Power and bumps
 ---------------
@@ -226,6 +240,29 @@ no shift cycle, and every chain flushed in exactly its flop count. Chain 17 has
 an odd number of inversions (ASAP7's scan flop has only a QN output), so
 ``scan_out[17]`` gives the complement of the bit shifted in.
 
+``scan_en`` also drives every clock gate's test enable, 67,244 pins in all.
+Neither mode times its change, since each holds it constant, so we measured
+its arrival at every scan flop and clock gate of both levels on the flat
+design (scan_enable_1, on the signoff_1 databases), from a change at the input
+of the port's driving cell:
+
+====== ================= ================= ==========================================
+corner latest arrival    earliest arrival  farthest pin
+====== ================= ================= ==========================================
+SS     810.3 ps          215.5 ps          a coefficient register of tile 4 (latest)
+FF     559.1 ps          112.5 ps          a window register of the top (earliest)
+====== ================= ================= ==========================================
+
+The tester must change ``scan_en`` at least 1.0 ns before the first ``clk``
+edge in the new mode. That covers the latest arrival at SS, the largest setup
+time (68 ps) and the clock uncertainty, and takes no credit for the clock's
+own insertion. It must also hold ``scan_en`` for at least 0.5 ns after the
+last edge of the old mode, because the window registers of the top are
+clocked about 500 ps after the edge at the port while ``scan_en`` reaches them
+in 215 ps (307 ps needed at SS with the hold time). At the 100 MHz shift clock
+a change half way between two edges meets both with several ns to spare.
+``make signoff`` checks the latest arrival against half a shift period (5 ns).
+
 Views and pin orders
 --------------------
 
@@ -273,8 +310,5 @@ Open items and what was not checked
 - No row of four blocks was simulated or timed. The testbench emulates the
   neighbours and the two-register wrap route (bench runs wrap_west and
   wrap_east), and the timing between blocks rests on the port budgets above.
-- Insertion over both levels was measured at SS only. The mean arrival at
-  FF, on which hold between blocks depends, was not measured.
-- The settling time of ``scan_en`` at its farthest load was not measured.
 - The hand-off views were not read into a parent design: no parent has placed
   the LEF, timed the Liberty or merged the GDS.

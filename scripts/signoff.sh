@@ -18,37 +18,45 @@ step tile_build make tile-final tile-gds tile-views THREADS="$threads"
 # TOP, ON THE ROUTED TILE'S VIEWS
 # The tile's sign-off run goes on beside the top's build. The top's run must
 # wait for it, since its drop check takes each tile's power from that run.
-signoff run signoff/txmap_tile.toml --record -j "$threads" >"$out/tile_signoff.log" 2>&1 &
-tile_run=$!
+slots=1
+start tile_signoff signoff_level signoff/txmap_tile.toml --record -j "$threads"
 step top_build make top-eco top-gds THREADS="$threads" TILE_VIEW_DB=$tile/13_final.odb
-step tile_signoff_wait wait $tile_run
-step top_signoff signoff run signoff/txmap.toml --record -j "$threads"
+collect
 
-# OWN CHECKS
-step fourstate scripts/checks/fourstate.sh rtl $out/fourstate
-step clkgate scripts/checks/clkgate.sh rtl $out/clkgate
-step mutant111 scripts/checks/mutant111.sh rtl $out/mutant111
-step tile_outline openroad_check scripts/checks/outline.tcl DB=$tile/3_floorplan.odb
-step tile_slices openroad_check scripts/checks/bitslice.tcl DB=$tile/13_final.odb
-step tile_vt openroad_check scripts/checks/vt_share.tcl DB=$tile/13_final.odb
-step top_vt openroad_check scripts/checks/vt_share.tcl DB=$top/15_eco.odb
-step top_channels openroad_check scripts/checks/channels.tcl DB=$top/15_eco.odb
-step clock_insertion sta_check scripts/checks/clock_insertion.tcl "${flat[@]}" \
-  SDC=constraints/txmap.sdc CORNER=SS
+# TOP SIGN-OFF AND OWN CHECKS
+# The own checks run beside the top's sign-off run, two at a time, since
+# each is a single thread and a flat session holds both levels in memory.
+slots=3
+start top_signoff signoff_level signoff/txmap.toml --record -j "$threads"
+start fourstate scripts/checks/fourstate.sh rtl $out/fourstate
+start clkgate scripts/checks/clkgate.sh rtl $out/clkgate
+start mutant111 scripts/checks/mutant111.sh rtl $out/mutant111
+start tile_outline openroad_check scripts/checks/outline.tcl DB=$tile/3_floorplan.odb
+start tile_slices openroad_check scripts/checks/bitslice.tcl DB=$tile/13_final.odb
+start tile_vt openroad_check scripts/checks/vt_share.tcl DB=$tile/13_final.odb
+start top_vt openroad_check scripts/checks/vt_share.tcl DB=$top/15_eco.odb
+start top_channels openroad_check scripts/checks/channels.tcl DB=$top/15_eco.odb
+for corner in SS FF; do
+  start clock_insertion_$corner sta_check scripts/checks/clock_insertion.tcl "${flat[@]}" \
+    SDC=constraints/txmap.sdc CORNER=$corner
+done
+for corner in SS FF; do
+  start scan_enable_$corner sta_check scripts/checks/scan_enable.tcl "${flat[@]}" \
+    SDC=constraints/txmap.sdc CORNER=$corner
+done
 for mode in func shift; do
   sdc=constraints/txmap.sdc
   [ $mode = shift ] && sdc=constraints/txmap_shift.sdc
   for corner in SS FF; do
-    step flat_${mode}_$corner sta_check scripts/checks/flat_timing.tcl "${flat[@]}" \
+    start flat_${mode}_$corner sta_check scripts/checks/flat_timing.tcl "${flat[@]}" \
       MODE=$mode SDC=$sdc CORNER=$corner
   done
 done
-step scan_tile scripts/checks/scan_shift.sh txmap_tile $tile/txmap_tile.v
-step scan_top scripts/checks/scan_shift.sh txmap $top/txmap.v $tile/txmap_tile.v
+start scan_tile scripts/checks/scan_shift.sh txmap_tile $tile/txmap_tile.v
+start scan_top scripts/checks/scan_shift.sh txmap $top/txmap.v $tile/txmap_tile.v
+collect
 
 # VERDICTS
-# A step passes on exit 0, which the command also gives an open run; only
-# its verdict line SIGNOFF PASS signs a level off.
 for level in tile top; do
   verdict=$(grep -h '^SIGNOFF' "$out/${level}_signoff.log" 2>/dev/null | tail -1)
   echo "$level: ${verdict:-no verdict}"

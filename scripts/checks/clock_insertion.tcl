@@ -22,44 +22,53 @@ run_check CLOCK_INSERTION {
   set edge_time [$clock time rise]
   sta::worst_slack_cmd max
 
-  proc late_arrival {pin} {
+  proc arrival {pin side} {
     global edge_time
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] end] rise max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] end] rise $side]
     if {$path eq "NULL"} { return "" }
     return [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
   }
 
-  # Late derates on clock cells and nets, as the timer holds them
+  # Derates on clock cells and nets, as the timer holds them
   set sdc_file [file tempfile sdc_copy]
   close $sdc_file
   write_sdc -no_timestamp $sdc_copy
-  set derates {}
+  set derates {late {} early {}}
   set stream [open $sdc_copy]
   foreach line [split [read $stream] "\n"] {
     if {![string match set_timing_derate* $line]} continue
     if {[string match {*\[get_*} $line]} { check_fail "derate on named objects, which this figure does not state: $line" }
-    if {"-late" ni $line || "-data" in $line || "-cell_check" in $line} continue
+    if {"-data" in $line || "-cell_check" in $line} continue
     set kind [expr {"-cell_delay" in $line ? "cells" : "-net_delay" in $line ? "nets" : "cells and nets"}]
-    lappend derates "[format %.3g [lindex $line end]] on $kind"
+    foreach side {late early} {
+      if {"-$side" in $line} { dict lappend derates $side "[format %.3g [lindex $line end]] on $kind" }
+    }
   }
   close $stream
   file delete $sdc_copy
-  set derate_text [expr {[llength $derates] ? "late derate [join $derates {, }]" : "no late derate"}]
+  foreach side {late early} {
+    set text [dict get $derates $side]
+    set ${side}_text [expr {[llength $text] ? "$side derate [join $text {, }]" : "no $side derate"}]
+  }
+  set derate_text $late_text
 
   set tile_names {}
   foreach tile $tiles { dict set tile_names [get_full_name $tile] 1 }
 
   set arrivals {top {} tiles {}}
+  set early_arrivals {}
   set unclocked {}
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
-    set arrival [late_arrival $pin]
-    if {$arrival eq ""} {
+    set late [arrival $pin max]
+    set early [arrival $pin min]
+    if {$late eq "" || $early eq ""} {
       lappend unclocked $name
       continue
     }
     set level [expr {[dict exists $tile_names [lindex [split $name /] 0]] ? "tiles" : "top"}]
-    dict lappend arrivals $level [list $arrival $name]
+    dict lappend arrivals $level [list $late $name]
+    lappend early_arrivals [list $early $name]
   }
   if {[llength $unclocked]} { check_fail "[llength $unclocked] flop clock pins without a $clock_name arrival, first [lindex $unclocked 0]" }
 
@@ -85,12 +94,17 @@ run_check CLOCK_INSERTION {
   }
   puts "not counted: level-sensitive registers on $clock_name ([expr {[llength $latches] ? $latch_text : "none"}])"
 
+  # Early arrivals bound hold between this block and its neighbours
+  lassign [summary $early_arrivals] first last mean
+  set early_figure [format "early arrivals %.1f to %.1f ps, mean %.1f, %s" [lindex $first 0] [lindex $last 0] $mean $early_text]
+  puts "$early_figure (earliest [lindex $first 1], latest [lindex $last 1])"
+
   lassign [summary [concat [dict get $arrivals top] [dict get $arrivals tiles]]] first last mean count
   set earliest [lindex $first 0]
   set latest   [lindex $last 0]
   set skew     [expr {$latest - $earliest}]
-  set figure [format "insertion (latest arrival) %.1f ps (limit %s); skew (latest minus earliest arrival) %.1f ps (limit %s), earliest %.1f, mean %.1f; %d flops of both levels at %s, late arrivals, %s" \
-    $latest $insertion_limit $skew $skew_limit $earliest $mean $count $corner $derate_text]
+  set figure [format "insertion (latest arrival) %.1f ps (limit %s); skew (latest minus earliest arrival) %.1f ps (limit %s), earliest %.1f, mean %.1f; %d flops of both levels at %s, late arrivals, %s; %s" \
+    $latest $insertion_limit $skew $skew_limit $earliest $mean $count $corner $derate_text $early_figure]
   if {$latest > $insertion_limit || $skew > $skew_limit} { check_fail $figure }
   check_pass $figure
 }
