@@ -119,7 +119,7 @@ Only a SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: model tests, four-state run, bench with coverage and mutants, both levels through placement with early sign-off and floorplan checks (14 steps, about 18 minutes on 6 threads in a fresh clone) |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-final`, `make top-eco` | a level through routing (the top's last stage is its ECO) |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks in scripts/checks/ (about 4 hours on 8 threads from a clean clone) |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks in scripts/checks/; exits non-zero unless both levels end SIGNOFF PASS and every own check passes (plan for about 4.5 hours on 8 threads from a clean clone; signoff_1 took 3 h 58 min) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes and pin orders of both levels in build/handoff/, with the views' checks |
 | `python3 -B model/make_cases.py` | regenerates tests/cases/ |
 
