@@ -37,6 +37,7 @@ signoff:
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CHECKS  := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
 VIEW_RUN         = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 STA             ?= sta
 LYT             := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -50,8 +51,14 @@ TOP_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).li
 TILE_VIEWS := $(addprefix $(HANDOFF)/$(TILE),.gds .lef .v .spef _func.sdc _shift.sdc .north.csv .south.csv) $(TILE_LIBS)
 TOP_VIEWS  := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) \
               $(addprefix $(HANDOFF)/$(TOP),.north.csv .south.csv .west.csv .east.csv) $(TOP_LIBS)
+VIEW_RUNS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 VIEW_CHECKS := $(addprefix $(HANDOFF_CHECKS)/,liberty_$(TILE).log liberty_$(TOP).log pins_$(TILE).log pins_$(TOP).log \
-               views_func_SS.log views_func_FF.log flat_func_SS.log flat_func_FF.log)
+               $(VIEW_RUNS:%=views_%.log) $(VIEW_RUNS:%=flat_%.log))
+
+# Both levels' netlists and SPEFs, loaded as one flat design
+FLAT_FILES  := $(addprefix $(HANDOFF)/,$(TOP).v $(TOP).spef $(TILE).v $(TILE).spef)
+FLAT_DESIGN  = TOP_NETLIST=$(HANDOFF)/$(TOP).v TOP_SPEF=$(HANDOFF)/$(TOP).spef \
+               TILE_NETLIST=$(HANDOFF)/$(TILE).v TILE_SPEF=$(HANDOFF)/$(TILE).spef
 
 handoff: $(TILE_VIEWS) $(TOP_VIEWS) $(VIEW_CHECKS)
 
@@ -74,17 +81,18 @@ $(HANDOFF)/$(TOP).lef: $(TOP_DB) flow/tile/14_abstract.tcl | $(HANDOFF)
 	FLOW_DIR=flow INPUT=$< OUTPUT=$@ $(VIEW_RUN) -log $@.log flow/tile/14_abstract.tcl
 
 # LIBERTY
-# One session for each corner. The top's view is timed through the tile's
-# view of the same corner.
+# One session for each corner. The tile's view has its check arcs timed
+# again with the derates. The top's view is written from the flat design,
+# so that its arcs and clock tree paths reach the tiles' own flops.
 $(TILE_LIBS): $(HANDOFF)/$(TILE)_%.lib: \
     $(TILE_DB) $(TILE_BUILD)/$(TILE).spef $(TILE_SDC) flow/handoff/liberty.tcl flow/common/asap7.tcl | $(HANDOFF)
 	FLOW_DIR=flow DESIGN=$(TILE) CORNER=$* INPUT=$< SPEF=$(TILE_BUILD)/$(TILE).spef SDC=$(TILE_SDC) OUTPUT=$@ \
 	  $(VIEW_RUN) -log $@.log flow/handoff/liberty.tcl
 
-$(TOP_LIBS): $(HANDOFF)/$(TOP)_%.lib: \
-    $(TOP_DB) $(TOP_BUILD)/$(TOP).spef $(HANDOFF)/$(TILE)_%.lib $(TOP_SDC) flow/handoff/liberty.tcl flow/common/asap7.tcl | $(HANDOFF)
-	FLOW_DIR=flow DESIGN=$(TOP) CORNER=$* INPUT=$< SPEF=$(TOP_BUILD)/$(TOP).spef SDC=$(TOP_SDC) \
-	  TILE_LIB=$(HANDOFF)/$(TILE)_$*.lib OUTPUT=$@ $(VIEW_RUN) -log $@.log flow/handoff/liberty.tcl
+$(TOP_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(FLAT_FILES) $(TOP_SDC) flow/handoff/liberty_flat.tcl \
+    scripts/checks/flat_design.tcl flow/common/asap7.tcl | $(HANDOFF)
+	DESIGN=$(TOP) CORNER=$* $(FLAT_DESIGN) SDC=$(TOP_SDC) OUTPUT=$@ \
+	  $(STA) -no_init -no_splash -exit flow/handoff/liberty_flat.tcl > $@.log 2>&1 || { rm -f $@; tail -n 25 $@.log; exit 1; }
 
 # CONSTRAINTS
 # Each mode's constraints as read on the routed database, written out plain.
@@ -118,29 +126,56 @@ $(HANDOFF_CHECKS)/liberty_$(TILE).log: $(TILE_LIBS) \
 	DESIGN=$(TILE) NETLIST=$(HANDOFF)/$(TILE).v VIEWS="$(TILE_LIBS)" \
 	  $(STA) -no_init -no_splash -exit flow/handoff/check_liberty.tcl $(CHECK_RESULT)
 
-$(HANDOFF_CHECKS)/liberty_$(TOP).log: $(TOP_LIBS) \
+# The top's clock tree paths against the flat insertion of the same corner,
+# from the clock insertion check, which also writes the figures without the
+# port's driver. The distance covers the rounding of both files.
+INSERTION_FIGURES  := $(HANDOFF_CORNERS:%=$(HANDOFF_CHECKS)/insertion_%.txt)
+INSERTION_DISTANCE := 0.1
+
+$(INSERTION_FIGURES): $(HANDOFF_CHECKS)/insertion_%.txt: $(FLAT_FILES) $(TOP_SDC) \
+    scripts/checks/clock_insertion.tcl scripts/checks/flat_design.tcl | $(HANDOFF_CHECKS)
+	CORNER=$* $(FLAT_DESIGN) SDC=$(TOP_SDC) FIGURES=$@ $(STA) -no_init -no_splash -exit scripts/checks/clock_insertion.tcl \
+	  > $(@:.txt=.log) 2>&1 || { rm -f $@; tail -n 25 $(@:.txt=.log); exit 1; }
+
+$(HANDOFF_CHECKS)/liberty_$(TOP).log: $(TOP_LIBS) $(INSERTION_FIGURES) \
     $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TILE)_SS.lib flow/handoff/check_liberty.tcl | $(HANDOFF_CHECKS)
 	DESIGN=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v TILE_LIB=$(HANDOFF)/$(TILE)_SS.lib \
+	  INSERTION_FIGURES="$(INSERTION_FIGURES)" INSERTION_DISTANCE=$(INSERTION_DISTANCE) \
 	  VIEWS="$(TOP_LIBS)" $(STA) -no_init -no_splash -exit flow/handoff/check_liberty.tcl $(CHECK_RESULT)
 
 $(HANDOFF_CHECKS)/pins_%.log: $(HANDOFF)/%.lef $(HANDOFF)/%.gds flow/handoff/check_pins.py | $(HANDOFF_CHECKS)
 	$(PYTHON_EXE) flow/handoff/check_pins.py $(HANDOFF)/$*.lef $(HANDOFF)/$*.gds $(LYT) $(CHECK_RESULT)
 
-# The top timed on the tiles' views against flat timing of both levels, both
-# with the written functional constraints. The views pick the paths. They
-# read optimistic by up to 42 ps in setup and 13 ps in hold at SS, partly
-# because their arcs carry no derate inside the tile (handoff_1).
-SETUP_TOLERANCE := 50
-HOLD_TOLERANCE  := 15
-TOP_TIMING = TOP_NETLIST=$(HANDOFF)/$(TOP).v TOP_SPEF=$(HANDOFF)/$(TOP).spef SDC=$(HANDOFF)/$(TOP)_func.sdc
+# The top timed on the tiles' views against flat timing of both levels, in
+# each mode with its written constraints. The views pick the paths. The
+# distances are flat minus views, worst at SS:
+# - Setup optimism: the tile's clock-to-output arcs come from the early
+#   analysis at an ideal clock edge, up to 11.5 ps below the late one (the
+#   view's log) and 4.5 ps short of the root buffer's delay at the top's
+#   22 ps edge; late-derated, 16.8 ps, and 2 ps for the pins as below.
+# - Hold optimism: a view carries one capacitance a pin, where the early
+#   analysis takes the low end of each range (0.6 ps on win_in), and flat
+#   timing drops part of the load of a net driven from inside a tile, which
+#   the ideal clock edge mostly makes up; 3 ps.
+# - Pessimism: the ideal clock edge makes hold out of a tile up to 4.5 ps
+#   pessimistic; 5 ps for either check.
+SETUP_OPTIMISM  := 19
+SETUP_PESSIMISM := 5
+HOLD_OPTIMISM   := 3
+HOLD_PESSIMISM  := 5
+DISTANCES = SETUP_OPTIMISM=$(SETUP_OPTIMISM) SETUP_PESSIMISM=$(SETUP_PESSIMISM) \
+            HOLD_OPTIMISM=$(HOLD_OPTIMISM) HOLD_PESSIMISM=$(HOLD_PESSIMISM)
 
-$(HANDOFF_CHECKS)/views_func_%.log: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_func.sdc \
+define view_checks
+$(HANDOFF_CHECKS)/views_$(1)_%.log: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_$(1).sdc \
     $(HANDOFF)/$(TILE)_%.lib flow/handoff/view_timing.tcl | $(HANDOFF_CHECKS)
-	MODEL=views CORNER=$* $(TOP_TIMING) TILE_LIB=$(HANDOFF)/$(TILE)_$*.lib FIGURES=$(@:.log=.txt) \
-	  $(STA) -no_init -no_splash -exit flow/handoff/view_timing.tcl $(CHECK_RESULT)
+	MODEL=views CORNER=$$* TOP_NETLIST=$(HANDOFF)/$(TOP).v TOP_SPEF=$(HANDOFF)/$(TOP).spef SDC=$(HANDOFF)/$(TOP)_$(1).sdc \
+	  TILE_LIB=$(HANDOFF)/$(TILE)_$$*.lib FIGURES=$$(@:.log=.txt) \
+	  $(STA) -no_init -no_splash -exit flow/handoff/view_timing.tcl $$(CHECK_RESULT)
 
-$(HANDOFF_CHECKS)/flat_func_%.log: $(HANDOFF_CHECKS)/views_func_%.log $(HANDOFF)/$(TILE).v $(HANDOFF)/$(TILE).spef \
-    scripts/checks/flat_design.tcl
-	MODEL=flat CORNER=$* $(TOP_TIMING) TILE_NETLIST=$(HANDOFF)/$(TILE).v TILE_SPEF=$(HANDOFF)/$(TILE).spef \
-	  VIEW_FIGURES=$(<:.log=.txt) FIGURES=$(@:.log=.txt) SETUP_TOLERANCE=$(SETUP_TOLERANCE) HOLD_TOLERANCE=$(HOLD_TOLERANCE) \
-	  $(STA) -no_init -no_splash -exit flow/handoff/view_timing.tcl $(CHECK_RESULT)
+$(HANDOFF_CHECKS)/flat_$(1)_%.log: $(HANDOFF_CHECKS)/views_$(1)_%.log $(FLAT_FILES) scripts/checks/flat_design.tcl
+	MODEL=flat CORNER=$$* $(FLAT_DESIGN) SDC=$(HANDOFF)/$(TOP)_$(1).sdc \
+	  VIEW_FIGURES=$$(<:.log=.txt) FIGURES=$$(@:.log=.txt) $(DISTANCES) \
+	  $(STA) -no_init -no_splash -exit flow/handoff/view_timing.tcl $$(CHECK_RESULT)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call view_checks,$(mode))))

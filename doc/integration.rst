@@ -288,10 +288,15 @@ pin order            txmap_tile.north.csv, .south    txmap.north.csv, .south,   
                                                      .west, .east
 ==================== =============================== ================================ ================================
 
-The Liberty views keep the shift arcs (``scan_en`` free). The clock insertion
-attributes of the top's view are wrong: OpenSTA leaves the tiles' own
-insertion out of the latest figure (handoff_1), so a parent must not balance
-on them. Its timing arcs hold.
+The Liberty views keep the shift arcs (``scan_en`` free). The top's views are
+written from the flat design of both levels, so their clock tree path
+attributes are the un-derated arrivals at the earliest and latest flop of both
+levels, without a port driver; times the early and late derate they equal
+the flat insertion figures (397.5 and 518.6 ps at SS, 283.2 and 393.5 ps at
+FF, handoff_3). The tile's views have their setup and hold arcs timed with the
+derates, and their clock-to-output arcs taken from the early analysis, so that
+hold across a tile's edge is at most 3 ps optimistic against flat timing;
+setup out of a tile may read up to 19 ps optimistic in exchange (handoff_3).
 
 A pin order file holds one edge, one line per signal pin
 (``position,pin,direction,layer,x_um,y_um,sample,dimension,bit``), numbered
@@ -305,8 +310,16 @@ serializers' bit order, so each tile's 96 sample bits leave straight above it.
 Open items and what was not checked
 -----------------------------------
 
-- The top's Liberty views carry wrong clock insertion attributes (handoff_2);
-  do not balance on them.
+- Setup from a tile's output, timed through the tile's view, reads up to
+  16.6 ps better than flat timing at SS (handoff_3), since one Liberty arc
+  carries one delay and the view keeps the early one for hold.
+- The top's own flow repairs hold against tile views written the 1.0 way,
+  which read hold into a tile up to 11.6 ps (SS), 8.0 (TT) and 6.5 ps (FF)
+  better than flat timing. Flat timing of both levels in ``make signoff``
+  guards the result (hold +4.5 ps at FF, signoff_1).
+- Flat timing takes the load of a net driven from inside a tile from the
+  tile's SPEF alone and drops part of it (1.86 against about 2.5 fF on one
+  output net), so it reads such an output about 4 ps fast at SS.
 - No row of four blocks was simulated or timed. The testbench emulates the
   neighbours and the two-register wrap route (bench runs wrap_west and
   wrap_east), and the timing between blocks rests on the port budgets above.

@@ -7,6 +7,23 @@ run_check LIBERTY {
   set supply  [input SUPPLY_PINS "VDD VSS"]
   input FLOW_HOME
 
+  # FLAT INSERTION
+  # Figures of the clock insertion check at each corner, for the top's views
+  set flat {}
+  if {[info exists ::env(INSERTION_FIGURES)]} {
+    set distance [input INSERTION_DISTANCE]
+    foreach file $::env(INSERTION_FIGURES) {
+      if {![file isfile $file]} { check_fail "no insertion figures $file" }
+      set stream [open $file]
+      set figures [read $stream]
+      close $stream
+      foreach key {corner clock derates without_driver} {
+        if {![dict exists $figures $key]} { check_fail "$file has no $key" }
+      }
+      dict set flat [dict get $figures corner] $figures
+    }
+  }
+
   # NETLIST PORTS
   # The level's routed netlist, linked on the slow cells and, for the top,
   # the tile's view.
@@ -68,8 +85,8 @@ run_check LIBERTY {
     set insertion {}
     foreach block [lrange [split [string map [list "pin(" \x01] $text] \x01] 1 end] {
       regexp {^"([^"]+)"} $block -> pin
-      foreach {match side rise fall} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);} $block] {
-        dict set insertion $pin $side [list $rise $fall]
+      foreach {match sense side rise fall} [regexp -all -inline {timing_sense : (\w+);\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);} $block] {
+        if {$sense eq "positive_unate"} { dict set insertion $pin $side [list $rise $fall] }
       }
     }
     if {![dict size $insertion]} { check_fail "$view has no clock tree path arcs" }
@@ -80,6 +97,34 @@ run_check LIBERTY {
         if {$early > $late} { check_fail "$view: $pin clock insertion, $edge, earliest [format %.1f $early] ps after latest [format %.1f $late] ps" }
       }
       lappend latencies "$pin [format %.1f [lindex [dict get $sides min] 0]] to [format %.1f [lindex [dict get $sides max] 0]] ps"
+    }
+
+    # The clock tree paths are the un-derated arrivals at the earliest and
+    # latest register clock pin from an ideal edge at the port, since
+    # write_timing_model sets the derates aside and the view has no port
+    # driver. Each derate scales every delay on a path and no slew, so the
+    # early and late derate times the two arcs give the flat figures taken
+    # without the driver, up to the rounding of both files.
+    set corner [lindex [split [file rootname [file tail $view]] _] end]
+    if {[dict size $flat]} {
+      if {![dict exists $flat $corner]} { check_fail "no flat insertion figures at corner $corner for $view" }
+      set figures [dict get $flat $corner]
+      set clock [dict get $figures clock]
+      if {![dict exists $insertion $clock]} { check_fail "$view has no clock tree path on $clock" }
+      set faults {}
+      foreach {side arc extreme} {early min earliest late max latest} {
+        lassign [dict values [dict get $figures derates $side]] cells nets
+        if {$cells != $nets} { check_fail "$side derates differ on cells ($cells) and nets ($nets), which this comparison does not cover" }
+        set scaled [expr {$cells * [lindex [dict get $insertion $clock $arc] 0]}]
+        lassign [dict get $figures without_driver $extreme] reference pin
+        set difference [expr {$scaled - $reference}]
+        set text [format "%s %s insertion, rise: %.2f ps x %s = %.2f ps against flat %.2f ps at %s, difference %.2f ps" \
+          [file tail $view] $extreme [lindex [dict get $insertion $clock $arc] 0] $cells $scaled $reference $pin $difference]
+        puts $text
+        if {abs($difference) > $distance} { lappend faults "$text, beyond $distance ps" }
+        lappend latencies [format "%s %s %.1f ps as flat" $clock $extreme $scaled]
+      }
+      if {[llength $faults]} { check_fail [join $faults "; "] }
     }
     lappend summary "[file tail $view] [llength $ports] ports, [dict get $roles setup] setup, [dict get $roles hold] hold, [dict get $roles {Reg Clk to Q}] clock-to-output arcs, insertion [join $latencies {, }]"
   }

@@ -138,15 +138,36 @@ run_check VIEW_TIMING {
 
   # AGAINST THE VIEWS
   # The tiles' own paths are left out, since the views hold them in their
-  # arcs. A positive difference means that the views are pessimistic.
-  set tolerance [dict create setup [input SETUP_TOLERANCE] hold [input HOLD_TOLERANCE]]
+  # arcs, and so is the worst into all tiles, which repeats a group. A
+  # negative difference means that the views are optimistic; each check has
+  # a distance for that and a bound for pessimism.
+  set allowed {}
+  foreach check {setup hold} {
+    dict set allowed $check [list [input [string toupper $check]_OPTIMISM] [input [string toupper $check]_PESSIMISM]]
+  }
+
+  # The views are written with the scan enable free, so they keep arcs that
+  # a mode's case analysis turns off in flat timing. A group whose named path
+  # flat timing does not find is left out as pessimistic.
+  set off {}
+  foreach entry $named {
+    lassign $entry check key
+    if {[dict get $found $check/path/$key] eq "none"} { dict set off $check/$key 1 }
+  }
+
   set misses 0
   set compared 0
+  set extremes {setup {0 0} hold {0 0}}
   puts [format "%-28s %9s %9s %10s" figure views flat difference]
   dict for {key value} [dict get $view figures] {
-    if {[string match */all $key]} continue
+    if {[string match */all $key] || [string match */into $key]} continue
     set flat [expr {[dict exists $found $key] ? [dict get $found $key] : "none"}]
     if {$flat eq "none" && $value eq "none"} continue
+    set check [lindex [split $key /] 0]
+    if {[dict exists $off $check/[join [lrange [split $key /] end-1 end] /]]} {
+      puts [format "%-28s %9s %9s %10s  OFF IN MODE" $key $value $flat -]
+      continue
+    }
     incr compared
     if {$flat eq "none" || $value eq "none"} {
       puts [format "%-28s %9s %9s %10s  MISS" $key $value $flat -]
@@ -154,12 +175,20 @@ run_check VIEW_TIMING {
       continue
     }
     set difference [expr {$flat - $value}]
-    set mark [expr {abs($difference) > [dict get $tolerance [lindex [split $key /] 0]] ? "MISS" : ""}]
+    lassign [dict get $allowed $check] optimism pessimism
+    lassign [dict get $extremes $check] most_optimistic most_pessimistic
+    dict set extremes $check [list [expr {min($most_optimistic, $difference)}] [expr {max($most_pessimistic, $difference)}]]
+    set mark [expr {$difference < -$optimism ? "OPTIMISTIC" : $difference > $pessimism ? "PESSIMISTIC" : ""}]
     if {$mark ne ""} { incr misses }
     puts [format "%-28s %9.1f %9.1f %10.1f  %s" $key $value $flat $difference $mark]
   }
-  if {$compared < [llength $named]} { check_fail "only $compared figures compared" }
-  set figure "corner $corner, [file tail $sdc]: $compared figures, $misses beyond [dict get $tolerance setup] ps setup, [dict get $tolerance hold] ps hold; setup WNS views [dict get $view figures setup/all], flat [dict get $found setup/all] ps with the tiles' own paths; hold [dict get $view figures hold/all], [dict get $found hold/all] ps"
+  if {$compared < [llength $named] - 2 * [dict size $off]} { check_fail "only $compared figures compared" }
+  set ranges [lmap check {setup hold} {
+    lassign [dict get $extremes $check] low high
+    lassign [dict get $allowed $check] optimism pessimism
+    format "%s %+.1f to %+.1f ps (allowed -%s to +%s)" $check $low $high $optimism $pessimism
+  }]
+  set figure "corner $corner, [file tail $sdc]: $compared figures, $misses outside, [dict size $off] groups off in this mode; flat minus views [join $ranges {, }]; setup WNS views [dict get $view figures setup/all], flat [dict get $found setup/all] ps with the tiles' own paths; hold [dict get $view figures hold/all], [dict get $found hold/all] ps"
   if {$misses} { check_fail $figure }
   check_pass $figure
 }

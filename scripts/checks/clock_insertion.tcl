@@ -34,6 +34,7 @@ run_check CLOCK_INSERTION {
   close $sdc_file
   write_sdc -no_timestamp $sdc_copy
   set derates {late {} early {}}
+  set factors {early {cells 1.0 nets 1.0} late {cells 1.0 nets 1.0}}
   set stream [open $sdc_copy]
   foreach line [split [read $stream] "\n"] {
     if {![string match set_timing_derate* $line]} continue
@@ -41,7 +42,11 @@ run_check CLOCK_INSERTION {
     if {"-data" in $line || "-cell_check" in $line} continue
     set kind [expr {"-cell_delay" in $line ? "cells" : "-net_delay" in $line ? "nets" : "cells and nets"}]
     foreach side {late early} {
-      if {"-$side" in $line} { dict lappend derates $side "[format %.3g [lindex $line end]] on $kind" }
+      if {"-$side" ni $line} continue
+      dict lappend derates $side "[format %.3g [lindex $line end]] on $kind"
+      foreach object {cells nets} {
+        if {[string match *$object* $kind]} { dict set factors $side $object [lindex $line end] }
+      }
     }
   }
   close $stream
@@ -55,10 +60,11 @@ run_check CLOCK_INSERTION {
   set tile_names {}
   foreach tile $tiles { dict set tile_names [get_full_name $tile] 1 }
 
+  set flops [all_registers -clock $clock_name -edge_triggered -clock_pins]
   set arrivals {top {} tiles {}}
   set early_arrivals {}
   set unclocked {}
-  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+  foreach pin $flops {
     set name [get_full_name $pin]
     set late [arrival $pin max]
     set early [arrival $pin min]
@@ -103,6 +109,31 @@ run_check CLOCK_INSERTION {
   set earliest [lindex $first 0]
   set latest   [lindex $last 0]
   set skew     [expr {$latest - $earliest}]
+  # FIGURES FOR THE VIEWS
+  # The Liberty views are written without a driver on the clock port, so the
+  # earliest early and latest late arrivals are taken again without it.
+  if {[info exists ::env(FIGURES)] && $::env(FIGURES) ne ""} {
+    proc extremes {pins} {
+      set early {}
+      set late {}
+      foreach pin $pins {
+        lappend early [list [arrival $pin min] [get_full_name $pin]]
+        lappend late [list [arrival $pin max] [get_full_name $pin]]
+      }
+      return [list earliest [lindex [lsort -real -index 0 $early] 0] latest [lindex [lsort -real -index 0 $late] end]]
+    }
+    set with_driver [extremes $flops]
+    sta::set_drive_cell_cmd NULL NULL [get_ports $clock_name] NULL 0 0 NULL rise_fall all
+    sta::worst_slack_cmd max
+    set without_driver [extremes $flops]
+    set stream [open $::env(FIGURES) w]
+    puts $stream [list corner $corner sdc $sdc clock $clock_name flops [llength $flops] derates $factors \
+      with_driver $with_driver without_driver $without_driver]
+    close $stream
+    puts [format "figures for the views in %s: without the port's driver, earliest %.1f ps, latest %.1f ps" \
+      $::env(FIGURES) [lindex [dict get $without_driver earliest] 0] [lindex [dict get $without_driver latest] 0]]
+  }
+
   set figure [format "insertion (latest arrival) %.1f ps (limit %s); skew (latest minus earliest arrival) %.1f ps (limit %s), earliest %.1f, mean %.1f; %d flops of both levels at %s, late arrivals, %s; %s" \
     $latest $insertion_limit $skew $skew_limit $earliest $mean $count $corner $derate_text $early_figure]
   if {$latest > $insertion_limit || $skew > $skew_limit} { check_fail $figure }
