@@ -54,3 +54,33 @@ S4 minimum reset high     A three-cycle ``rst_n`` made the bus answer ERROR    M
 length                    while the core, already out of reset, still          after either reset the core ignores the request      every cycle of a CTRL transfer at the
                           carried out the unmute.                              until it has seen it low.                            minimum length.
 ================ ======== ==================================================== ==================================================== ============================================== ==========
+
+Revision 1: label gap flag
+--------------------------
+
+These rows were found by reading the label gap change against the
+specification, the RTL and the sign-off tool's documentation before the ECO
+was built. Status is as of the ECO's sign-off run eco_rev1.
+
+================ ======== ==================================================== ==================================================== ============================================== ==========
+row              severity failing case                                         fix                                                  covered by                                     status
+================ ======== ==================================================== ==================================================== ============================================== ==========
+E1 flag cleared  high     Clearing the flag on any mute erased a gap that      Only an executed CTRL write with mute 0, or          Bench run label_gap: a gap, then a mute and a  closed
+by a mute                 had already reached the output before a table-load   ``rst_n``, clears it; a mute and ``hresetn`` leave   table load, the flag still set; ``hresetn``
+                          mute, and a bus reset (which sets the mute) erased   it as it is.                                         alone with the flag set. Seen failing on a
+                          it too.                                                                                                   copy that clears on any mute.
+E2 cones and     medium   Copying only the changed registers' fan-in cones     The ECO compares the two synthesized netlists by     The netlist comparison lists two changed       closed
+lost flops                can miss output logic, and the 1.0 netlist had       simulation at every register input and output, so    outputs and three added registers; the scan
+                          tied ``hrdata[16]`` to a constant, so the ECO could  ``hrdata[2]`` and ``hrdata[16]`` are patched; every  check counts 63,534 flops on the chains and
+                          add a flop that nothing names or stitches.           added flop is a scan flop stitched into a chain.     was seen to fail on an unstitched flop.
+E3 synchronizer  medium   A synchronizer placed in ``txmap`` itself, outside   The synchronizer is ``u_regs.u_sync_label_gap``;     The collection grows from 8 to 9 pins; the     closed
+outside u_*               any ``u_*`` instance, is missed by the               the constraints are unchanged.                       command's crossings check passes on the ECO.
+                          constraints' collection and timed with a hold
+                          check.
+E4 reroute       medium   Adding a pin to a long net and rerouting it whole,   New connections are taken from the nearest existing  The command's frozen check: no start cell      closed
+reach                     or letting the router move neighbours and the        driver, buffer or clock leaf of each net; only new   moved, clock tree kept but for the listed
+                          clock bars, reopens timing and skew far from the     and changed nets are routed, every other wire held   sinks, 45 nets rerouted; skew 68.5 ps and
+                          change.                                              as special wiring and checked after the splice.      setup 7.0 ps below release 1.0.1.
+E5 repair after  medium   An ECO without a repair step leaves hold on the      A hold and slew repair on the new and changed nets,  Hold +6.7 ps at FF in the ECO's sign-off run;  closed
+the ECO                   new scan links and flops unrepaired.                 unchanged cells locked, then a routing pass.         flat hold at FF +4.5 ps in ``func``.
+================ ======== ==================================================== ==================================================== ============================================== ==========

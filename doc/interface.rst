@@ -74,18 +74,22 @@ Register map
 ------------
 
 Word registers on ``haddr[11:0]``. Reset values are those after ``hresetn``,
-except where a field lives in the core, whose values follow ``rst_n``.
+except where a field lives in the core, whose values follow ``rst_n``. The
+table gives revision 1 (release 1.1). Revision 0 (release 1.0) is the same but
+for STATUS[2], which reads 0, and INFO[23:16], which reads 0.
 
-======== ======== ====== ======= ====================================================
-address  name     access reset   fields
-======== ======== ====== ======= ====================================================
-0x000    CTRL     RW     0x1     [0] mute, [1] west_wrap, [2] east_wrap (core fields)
-0x004    STATUS   RO     0x3     [0] output muted, [1] core in reset
-0x008    TADDR    RW     0x0     [8] table select (0 permutation, 1 coefficients),
-                                 [7:0] entry address
-0x00C    TDATA    WO     \-      [9:0] entry data; reads return 0
-0x010    INFO     RO     0x1007  [7:0] taps per phase (T), [15:8] tiles
-======== ======== ====== ======= ====================================================
+======== ======== ====== ========= ====================================================
+address  name     access reset     fields
+======== ======== ====== ========= ====================================================
+0x000    CTRL     RW     0x1       [0] mute, [1] west_wrap, [2] east_wrap (core fields)
+0x004    STATUS   RO     0x3       [0] output muted, [1] core in reset,
+                                   [2] label_gap (core field, sticky)
+0x008    TADDR    RW     0x0       [8] table select (0 permutation, 1 coefficients),
+                                   [7:0] entry address
+0x00C    TDATA    WO     \-        [9:0] entry data; reads return 0
+0x010    INFO     RO     0x011007  [7:0] taps per phase (T), [15:8] tiles,
+                                   [23:16] revision
+======== ======== ====== ========= ====================================================
 
 CTRL reads return the core's own values through synchronizers, so a CTRL read
 shows the mute that the core acts on, including a mute set by either reset. The
@@ -95,6 +99,12 @@ after an unmute, plus the synchronizer). STATUS[1] is set while the bus side see
 ``rst_n`` low. TADDR[7:0] increments by one, wrapping from 255 to 0, after each
 TDATA write that gets OKAY; TADDR[8] does not change. Unused bits read as 0 and
 are ignored on writes.
+
+STATUS[2] is set when the input register holds a word with ``lbl_valid`` low
+while the commanded mute is clear, and stays set until the core executes a CTRL
+write with mute 0 or ``rst_n`` is asserted. If both happen at one edge it stays
+set. A mute, ``hresetn`` and STATUS reads leave it as it is. The specification
+(Label gap flag) gives the edges and what a read shows around each reset.
 
 Transfers
 ---------

@@ -338,6 +338,69 @@ every block of the row must be muted before any block's table load and unmuted
 only after the last block's load is done. Otherwise an unmuted block puts out
 samples built from a neighbour's half-loaded permutation table.
 
+Label gap flag
+--------------
+
+The block never stalls and maps every word, whether ``lbl_valid`` is high or
+not. A word sent with ``lbl_valid`` low during live traffic therefore corrupts
+the samples around it, since the filter's taps reach three symbols into the
+neighbouring words, while ``smp_valid`` flags only that word's own samples.
+Revision 1 of the register map adds a sticky flag, ``label_gap`` (STATUS[2]),
+so that software can tell that this happened. Revision 0 (release 1.0) has no
+flag and reads STATUS[2] as 0.
+
+The flag is a core register beside the CTRL execution, clocked by ``clk``:
+
+- It is set at an edge *E* at which the input register holds a word with valid
+  low (the ``lbl_valid`` captured at *E* - 1 was low) while the commanded mute
+  is clear.
+- It is cleared at the edge that executes a CTRL write whose mute bit is 0,
+  that is an unmute, or a write of the live value during traffic, which
+  re-arms the flag.
+- A set and a clear at the same edge leave it set.
+- It is cleared at every edge at which ``rst_n`` is low.
+
+Nothing else changes it. A mute does not clear it, nor does ``hresetn``, which
+only sets the commanded mute, so a gap seen just before a mute for a table load
+can still be read after the load. A STATUS read does not clear it.
+
+STATUS[2] reads the flag through a two-flop synchronizer into ``hclk``, so a
+read shows a change within three ``hclk`` cycles of the core edge that made it.
+Around the usual events a STATUS read shows:
+
+====================================== ==========================================
+event                                  STATUS[2]
+====================================== ==========================================
+unmute executed at edge *U*            cleared at *U*; set again from *U* + 1 on
+                                       by any word with valid low, so software
+                                       unmutes once the encoder sends valid words
+mute executed at edge *M*              unchanged; a word with valid low in the
+                                       input register at *M* still sets it,
+                                       none after
+CTRL write of the live value           a re-arm: cleared at its edge, unless a
+(mute 0) during traffic                word with valid low stands in the input
+                                       register at that edge
+``rst_n`` alone                        cleared at the first edge of the reset
+                                       and 0 throughout it; 0 in the first
+                                       cycle after it, and until a gap after
+                                       the next unmute
+``hresetn`` alone                      unchanged. The bus reset sets the
+                                       commanded mute through a synchronizer,
+                                       at the third or fourth ``clk`` edge after
+                                       ``hresetn`` falls, and a gap at an edge
+                                       up to then still sets the flag. The
+                                       first read after the reset shows the
+                                       flag as the core holds it
+both resets                            as ``rst_n`` alone; a read in the first
+                                       cycle after ``hresetn`` shows 0 once
+                                       ``rst_n`` has been low for three ``hclk``
+                                       cycles
+====================================== ==========================================
+
+The synchronizer has no reset of its own, so ``hresetn`` alone never changes
+what STATUS[2] shows. INFO[23:16] gives the register map's revision: 0 in
+release 1.0 and 1 from release 1.1.
+
 Resets
 ------
 
@@ -409,8 +472,8 @@ acknowledge (clk to hclk)        two-flop synchronizer; the verdict is held
                                  stable while the acknowledge is high
 ``rst_n`` into hclk              two-flop synchronizer (core in reset)
 ``hresetn`` into clk             two-flop synchronizer (bus in reset)
-mute, wraps, output mute         two-flop synchronizers for CTRL and STATUS
-into hclk                        reads, one bit each
+mute, wraps, output mute,        two-flop synchronizers for CTRL and STATUS
+label gap (revision 1) into hclk reads, one bit each
 ================================ ============================================
 
 The request path is a four-phase handshake: the bus raises the request, the
