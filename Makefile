@@ -19,6 +19,7 @@ all: tile-place
 
 include flow/tile.mk
 include flow/top.mk
+include flow/eco.mk
 
 # CI
 ci:

@@ -16,6 +16,25 @@ txmap,setup_slack_ns,0.079468
 txmap,synth_cells,14255
 txmap,timed_endpoints,33394
 txmap,wire_length_um,178453
+txmap_rev1,bench_latency_cycles,14
+txmap_rev1,bench_symbols_per_cycle,32
+txmap_rev1,bench_workload_end_ns,7659
+txmap_rev1,bench_workload_start_ns,4659
+txmap_rev1,cell_area_um2,3195.24
+txmap_rev1,core_area_um2,110889
+txmap_rev1,die_area_um2,111748
+txmap_rev1,excepted_endpoints,148
+txmap_rev1,exceptions,18
+txmap_rev1,hold_loss_ps,0.355
+txmap_rev1,hold_slack_ns,0.006651
+txmap_rev1,max_delays_ns,5.5
+txmap_rev1,period_ns,1
+txmap_rev1,power_mw,214.905
+txmap_rev1,setup_loss_ps,6.989
+txmap_rev1,setup_slack_ns,0.072479
+txmap_rev1,synth_cells,14266
+txmap_rev1,timed_endpoints,33408
+txmap_rev1,wire_length_um,178598
 txmap_tile,bench_latency_cycles,14
 txmap_tile,bench_symbols_per_cycle,32
 txmap_tile,bench_workload_end_ns,7659

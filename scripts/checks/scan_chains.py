@@ -347,6 +347,16 @@ class Design:
             self.flop_counts[name] = (scan, plain)
         return self.flop_counts[name]
 
+    # Every flop of the hierarchy by its path, scan or plain.
+    def all_flops(self, name, prefix=""):
+        result = []
+        for cell, instance, _ in self.modules[name].instances:
+            if cell in self.modules:
+                result.extend(self.all_flops(cell, f"{prefix}{instance}/"))
+            elif SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
+                result.append(f"{prefix}{instance}")
+        return result
+
     # TRACING
     # The next chain element from a net, through buffers, inverters and
     # latches. Only SI pins and the scan ports of a level count, since a
@@ -393,6 +403,7 @@ class Design:
         flops = parity = latches = 0
         visited = set()
         names = []
+        members = []
         while True:
             item = self.step(module_name, net, where)
             if item is None:
@@ -406,13 +417,14 @@ class Design:
             if kind == "port":
                 if stop_at is not None and target != stop_at:
                     raise NetlistError(f"{where}: chain from {start_bit} leaves at {target}, not {stop_at}")
-                return target, flops, parity, latches, names
+                return target, flops, parity, latches, names, members
             if kind == "flop":
                 if target in visited:
                     raise NetlistError(f"{where}: chain loops at {module.instances[target][1]}")
                 visited.add(target)
                 cell, name, pins = module.instances[target]
                 names.append(name)
+                members.append(name)
                 flops += 1
                 parity ^= 1
                 net = nets.find(pins["QN"][0])
@@ -421,12 +433,14 @@ class Design:
             cell, name, pins = module.instances[index]
             child = self.modules[cell]
             port_bit = child.bits(pin)[position]
-            end_bit, child_flops, child_parity, child_latches = self.segment(cell, port_bit, f"{where}/{name}")
+            end_bit, child_flops, child_parity, child_latches, child_members = \
+                self.segment(cell, port_bit, f"{where}/{name}")
             key = (index, port_bit)
             if key in visited:
                 raise NetlistError(f"{where}: chain enters {name} at {port_bit} twice")
             visited.add(key)
             names.append(f"{name}/{end_bit}")
+            members.extend(f"{name}/{member}" for member in child_members)
             flops += child_flops
             parity ^= child_parity
             latches += child_latches
@@ -436,13 +450,13 @@ class Design:
     def segment(self, module_name, port_bit, where):
         key = (module_name, port_bit)
         if key not in self.segments:
-            end_bit, flops, parity, latches, names = self.walk(module_name, port_bit, where)
+            end_bit, flops, parity, latches, names, members = self.walk(module_name, port_bit, where)
             taken = self.segment_flops.setdefault(module_name, set())
             shared = taken.intersection(names)
             if shared:
                 raise NetlistError(f"{where}: two chains share {sorted(shared)[0]}")
             taken.update(names)
-            self.segments[key] = (end_bit, flops, parity, latches)
+            self.segments[key] = (end_bit, flops, parity, latches, members)
         return self.segments[key]
 
 
@@ -577,6 +591,7 @@ def main():
     parser.add_argument("--resets", default="rst_n hresetn")
     parser.add_argument("--period", type=float, default=10.0)
     parser.add_argument("--extra-cycles", type=int, default=128)
+    parser.add_argument("--unchained", help="flops left off the chains: a name pattern and its reason a line")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -607,15 +622,32 @@ def main():
 
         chains = []
         for index, (start, stop) in enumerate(zip(sorted(inputs, key=bit_index), sorted(outputs, key=bit_index))):
-            end, flops, parity, latches, _ = design.walk(options.top, start, f"chain {index}", stop_at=stop)
-            chains.append({"in": start, "out": stop, "flops": flops, "parity": parity, "latches": latches})
+            end, flops, parity, latches, _, members = design.walk(options.top, start, f"chain {index}", stop_at=stop)
+            chains.append({"in": start, "out": stop, "flops": flops, "parity": parity, "latches": latches,
+                           "members": members})
             print(f"chain {index:2d}: {flops:5d} scan flops, {latches:2d} lockup latches, {'inverted' if parity else 'upright'}")
 
+        # FLOP COUNT
+        # Every flop of the netlist, scan or plain, is on exactly one chain or
+        # is listed off the chains with a reason.
         scan, plain = design.scan_flops(options.top)
         chained = sum(chain["flops"] for chain in chains)
-        print(f"{scan} scan flops, {chained} on chains, {plain} plain flops")
-        if chained != scan:
-            raise NetlistError(f"{scan - chained} of {scan} scan flops on no chain")
+        every = design.all_flops(options.top)
+        members = [member for chain in chains for member in chain["members"]]
+        if len(set(members)) != len(members):
+            raise NetlistError("a flop is on two chains")
+        unchained = sorted(set(every) - set(members))
+        listed = read_unchained(options.unchained) if options.unchained else []
+        unlisted = [name for name in unchained if not any(match.fullmatch(name) for _, match, _ in listed)]
+        stale = [text for text, match, _ in listed if not any(match.fullmatch(name) for name in unchained)]
+        print(f"{len(every)} flops ({scan} scan, {plain} plain), {len(members)} on chains, "
+              f"{len(unchained) - len(unlisted)} listed off the chains")
+        for name in unlisted[:20]:
+            print(f"  on no chain: {name}")
+        if unlisted:
+            raise NetlistError(f"{len(unlisted)} of {len(every)} flops on no chain and not listed, first {unlisted[0]}")
+        if stale:
+            raise NetlistError(f"listed off the chains but on one or missing: {stale[0]}")
     except NetlistError as error:
         print(f"SCAN_TRACE FAIL: {error}")
         return 1
@@ -623,8 +655,26 @@ def main():
     cycles = max(chain["flops"] for chain in chains) + options.extra_cycles
     write_bench(options.bench, top, chains, cycles, clocks, options.scan_enable, resets, options.period)
     write_support(options.support, design)
-    print(f"SCAN_TRACE PASS: {len(chains)} chains, {chained} scan flops, longest {cycles - options.extra_cycles}")
+    print(f"SCAN_TRACE PASS: {len(chains)} chains, {chained} scan flops, longest {cycles - options.extra_cycles}, "
+          f"{len(every)} flops counted")
     return 0
+
+
+# Lines of a name pattern and its reason; # starts a comment and * is the
+# only wildcard, since flop names hold brackets.
+def read_unchained(path):
+    listed = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            pattern, _, reason = text.partition(" ")
+            if not reason.strip():
+                raise NetlistError(f"{path}:{number}: {pattern} has no reason")
+            match = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+            listed.append((pattern, match, reason.strip()))
+    return listed
 
 
 def bit_index(bit):

@@ -20,6 +20,13 @@ done
 for netlist in "$@"; do
   [ -f "$netlist" ] || fail "no netlist $netlist"
 done
+
+# Flops that may stay off the chains, each with its reason; none by default.
+unchained=""
+if [ -n "${UNCHAINED:-}" ]; then
+  [ -f "$UNCHAINED" ] || fail "no list of unchained flops $UNCHAINED"
+  unchained="--unchained $UNCHAINED"
+fi
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot create $work"
 
@@ -41,7 +48,7 @@ yosys -q -l "$work/models.log" -p "$reads write_verilog -noattr $work/cells.v" >
 
 # CHAINS
 "$python" "$root/scripts/checks/scan_chains.py" --top "$top" --models "$work/cells.v" \
-  --bench "$work/scan_shift_tb.sv" --support "$work/support.v" "$@" >"$work/trace.log" 2>&1
+  --bench "$work/scan_shift_tb.sv" --support "$work/support.v" $unchained "$@" >"$work/trace.log" 2>&1
 status=$?
 cat "$work/trace.log"
 [ $status -eq 0 ] || fail "$(sed -n 's/^SCAN_TRACE FAIL: //p' "$work/trace.log" | head -1)"
@@ -72,4 +79,6 @@ bad=$(grep '^CHAIN ' "$work/sim.log" | awk '$10 != 0 { printf "%s%s", sep, $2; s
 if [ "$mismatches" -ne 0 ] || [ "$unknown" -ne 0 ]; then
   fail "$mismatches mismatches and $unknown unknown of $compared shifted bits, chains $bad"
 fi
-echo "SCAN_SHIFT PASS: $chains chains of $top each flushed at exactly its traced length, $compared shifted bits, 0 mismatches"
+counted=$(sed -n 's/^SCAN_TRACE PASS: .*, \([0-9]*\) flops counted$/\1/p' "$work/trace.log")
+[ -n "$counted" ] || fail "no flop count in $work/trace.log"
+echo "SCAN_SHIFT PASS: $chains chains of $top each flushed at exactly its traced length, $compared shifted bits, 0 mismatches; all $counted flops on a chain or listed"
