@@ -26,3 +26,5 @@ top_pdn_1,place,43.7,0.0,12.7,,,
 top_cts_3,repair,4.0,0.0,11.8,,,3189
 signoff_1_tile,route,86.6,0.0,2.6,0,0,3493
 signoff_1_top,route,79.5,0.0,7.0,0,0,3194
+signoff_2_tile,route,86.6,0.0,2.6,0,0,3493
+signoff_2_top,route,79.5,0.0,7.0,0,0,3194
