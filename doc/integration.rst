@@ -240,6 +240,12 @@ no shift cycle, and every chain flushed in exactly its flop count. Chain 17 has
 an odd number of inversions (ASAP7's scan flop has only a QN output), so
 ``scan_out[17]`` gives the complement of the bit shifted in.
 
+Revision 1 (the ECO'd top of release 1.1) adds three scan flops: the label
+gap register ends up in chain 17, which then holds 1,382 flops and is no
+longer inverted, and the two stages of its synchronizer in chain 20, which
+holds 56. The other chains are unchanged, 63,534 scan flops in all
+(eco_rev1).
+
 ``scan_en`` also drives every clock gate's test enable, 67,244 pins in all.
 Neither mode times its change, since each holds it constant, so we measured
 its arrival at every scan flop and clock gate of both levels on the flat
