@@ -1,5 +1,5 @@
 insertion_ff_1: clock insertion at FF, with early arrivals
-=========================================================
+==========================================================
 
 The integration notes gave insertion at SS only, from late arrivals. Hold
 between abutting blocks depends on how early the clock reaches the flops at

@@ -60,8 +60,8 @@ item                              1.0                          1.0.1
 make signoff on an open level     exit 0                       exit 1
 top's Liberty insertion, SS       282.6 / 333.1 ps (derated),  397.5 / 518.6 ps, equal to
                                   earliest after latest at TT  flat timing at every corner
-hold through the tile's view      up to 11.6 ps optimistic     within 3 ps of flat timing
-setup through the tile's view     within 5.7 ps pessimistic    up to 16.6 ps optimistic
+hold, flat minus views, SS        -11.6 to 0 ps                -2.6 to +3.2 ps
+setup, flat minus views, SS       -43.9 to +5.7 ps             -16.6 to 0 ps
 views checked against flat        ``func`` at SS and FF        both modes at SS, TT, FF
 insertion at FF                   not measured                 289.9 to 401.9 ps
 ``scan_en`` settling              not measured                 810.3 ps at SS
