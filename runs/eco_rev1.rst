@@ -136,12 +136,29 @@ What failed on the way
   patches, and the frozen check counted 14,533 rerouted nets. Extraction now
   runs in its own session.
 
+Own checks on the ECO'd top
+---------------------------
+
+Besides the flat timing, insertion at SS and scan shift in the table above,
+the remaining own checks were run by hand on the ECO's outputs with the
+committed scripts::
+
+    FOURSTATE PASS: 0 unknown in 304 control output samples, from the second edge of each minimum-length reset to 200 cycles after, smp_data zero while muted
+    CHANNELS PASS: widest channel 1.728 um (g_tile\[0\].u_tile to g_tile\[1\].u_tile) of 15, limit 12.0 um; 16 tiles in one row, R0
+    VT_SHARE PASS: SLVT 57 of 19695 placed standard cells (0.3%), limit 28%; fill, tap, decap and hardened blocks not counted
+    CLOCK_INSERTION PASS: insertion (latest arrival) 402.0 ps (limit 600); skew (latest minus earliest arrival) 73.6 ps (limit 100), earliest 328.4, mean 361.0; 63478 flops of both levels at FF, ...; early arrivals 289.9 to 352.0 ps, ...
+    SCAN_ENABLE PASS: corner SS, 67247 scan-enable pins (top flops 6062, top gates 1, tile flops 57472, tile gates 3712, 0 tied): latest arrival 810.2 ps at g_tile[4].u_tile/u_coef.coefficient[78]$_DFF_P_/SE (limit 5000 ps); ...
+    SCAN_ENABLE PASS: corner FF, 67247 scan-enable pins (...): earliest arrival 112.5 ps at u_window.own[1286]$_DFF_P_/SE; ...
+
+The four-state run used the patched RTL in build/eco/src. The clock-gate
+check and the proof of mutant 111 were not run on the patched RTL; the proof
+script expects the survivor at line 116 of txmap_load.sv, which the patch
+moves to line 118.
+
 Not done
 --------
 
 - ``make signoff`` does not yet build or sign off the ECO; the figures above
   come from ``make eco`` and ``make eco-signoff`` on the signoff_1 databases.
-- Own checks not rerun on the ECO'd top: four-state on the patched RTL,
-  channels, SLVT share, insertion at FF, scan enable settling.
 - No hand-off views of the ECO'd top, and no check that its LEF is unchanged.
 - No clean-checkout run, no release 1.1 record.

@@ -89,9 +89,9 @@ runs/signoff.csv the figures the command recorded.
 - Flat timing takes the load of a net driven from inside a tile from the
   tile's SPEF alone and drops part of it, about 4 ps fast at SS on such an
   output (runs/handoff_3.rst).
-- Release 1.1: `make signoff` does not yet build and sign off the ECO; the
-  own checks were not all rerun on the ECO'd top (four-state on the patched
-  RTL, channels, SLVT, insertion at FF, scan enable), and it has no views, no
+- Release 1.1: `make signoff` does not yet build and sign off the ECO, whose
+  own checks were run by hand (runs/eco_rev1.rst; the clock-gate check and
+  the proof of mutant 111 not on the patched RTL), and it has no views, no
   clean-checkout run and no release record. The bench's twelve-run limit made
   the new run take the second seed of reset_core (runs/eco_rev1.rst).
 - The bump plan assumes a 16 um pad, whose nine mesh crossings feed each bump
