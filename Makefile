@@ -34,7 +34,9 @@ signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 
 # HAND-OFF VIEWS
-# Both levels from their routed databases, and the checks of the views.
+# The tile and the shipped top from their routed databases, and the checks of
+# the views. Release 1.1 ships the ECO'd top (flow/eco.mk); its abstract is
+# checked against the released top's, which the ECO must leave unchanged.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CHECKS  := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS TT FF
@@ -44,8 +46,9 @@ STA             ?= sta
 LYT             := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 PYTHON_EXE      ?= python3
 
-TILE_DB := $(TILE_BUILD)/13_final.odb
-TOP_DB  := $(TOP_BUILD)/15_eco.odb
+TILE_DB         := $(TILE_BUILD)/13_final.odb
+TOP_DB          := $(ECO_BUILD)/7_final.odb
+RELEASED_TOP_DB := $(TOP_BUILD)/15_eco.odb
 
 TILE_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner).lib)
 TOP_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
@@ -54,6 +57,7 @@ TOP_VIEWS  := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef _func.sdc _shift.
               $(addprefix $(HANDOFF)/$(TOP),.north.csv .south.csv .west.csv .east.csv) $(TOP_LIBS)
 VIEW_RUNS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 VIEW_CHECKS := $(addprefix $(HANDOFF_CHECKS)/,liberty_$(TILE).log liberty_$(TOP).log pins_$(TILE).log pins_$(TOP).log \
+               lef_$(TOP).log \
                $(VIEW_RUNS:%=views_%.log) $(VIEW_RUNS:%=flat_%.log))
 
 # Both levels' netlists and SPEFs, loaded as one flat design
@@ -71,7 +75,7 @@ $(HANDOFF) $(HANDOFF_CHECKS):
 $(addprefix $(HANDOFF)/$(TILE),.gds .v .spef): $(HANDOFF)/%: $(TILE_BUILD)/% | $(HANDOFF)
 	cp $< $@
 
-$(addprefix $(HANDOFF)/$(TOP),.gds .v .spef): $(HANDOFF)/%: $(TOP_BUILD)/% | $(HANDOFF)
+$(addprefix $(HANDOFF)/$(TOP),.gds .v .spef): $(HANDOFF)/%: $(ECO_BUILD)/% | $(HANDOFF)
 	cp $< $@
 
 # ABSTRACTS
@@ -79,6 +83,10 @@ $(HANDOFF)/$(TILE).lef: $(TILE_DB) flow/tile/14_abstract.tcl | $(HANDOFF)
 	FLOW_DIR=flow INPUT=$< OUTPUT=$@ $(VIEW_RUN) -log $@.log flow/tile/14_abstract.tcl
 
 $(HANDOFF)/$(TOP).lef: $(TOP_DB) flow/tile/14_abstract.tcl | $(HANDOFF)
+	FLOW_DIR=flow INPUT=$< OUTPUT=$@ $(VIEW_RUN) -log $@.log flow/tile/14_abstract.tcl
+
+# The released top's abstract, written the same way, for the check below.
+$(HANDOFF_CHECKS)/$(TOP)_released.lef: $(RELEASED_TOP_DB) flow/tile/14_abstract.tcl | $(HANDOFF_CHECKS)
 	FLOW_DIR=flow INPUT=$< OUTPUT=$@ $(VIEW_RUN) -log $@.log flow/tile/14_abstract.tcl
 
 # LIBERTY
@@ -105,8 +113,8 @@ $(HANDOFF)/$(TILE)_func.sdc $(HANDOFF)/$(TILE)_shift.sdc: $(TILE_DB) $(TILE_BUIL
 
 $(HANDOFF)/$(TOP)_func.sdc: $(TOP_SDC)
 $(HANDOFF)/$(TOP)_shift.sdc: constraints/$(TOP)_shift.sdc
-$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc: $(TOP_DB) $(TOP_BUILD)/$(TOP).spef $(HANDOFF)/$(TILE)_SS.lib flow/handoff/sdc.tcl | $(HANDOFF)
-	FLOW_DIR=flow INPUT=$(TOP_DB) SPEF=$(TOP_BUILD)/$(TOP).spef TILE_LIB=$(HANDOFF)/$(TILE)_SS.lib \
+$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc: $(TOP_DB) $(ECO_BUILD)/$(TOP).spef $(HANDOFF)/$(TILE)_SS.lib flow/handoff/sdc.tcl | $(HANDOFF)
+	FLOW_DIR=flow INPUT=$(TOP_DB) SPEF=$(ECO_BUILD)/$(TOP).spef TILE_LIB=$(HANDOFF)/$(TILE)_SS.lib \
 	  SDC=$(filter constraints/%,$^) OUTPUT=$@ $(VIEW_RUN) -log $@.log flow/handoff/sdc.tcl
 
 # PIN ORDERS
@@ -143,6 +151,12 @@ $(HANDOFF_CHECKS)/liberty_$(TOP).log: $(TOP_LIBS) $(INSERTION_FIGURES) \
 	DESIGN=$(TOP) NETLIST=$(HANDOFF)/$(TOP).v TILE_LIB=$(HANDOFF)/$(TILE)_SS.lib \
 	  INSERTION_FIGURES="$(INSERTION_FIGURES)" INSERTION_DISTANCE=$(INSERTION_DISTANCE) \
 	  VIEWS="$(TOP_LIBS)" $(STA) -no_init -no_splash -exit flow/handoff/check_liberty.tcl $(CHECK_RESULT)
+
+# The ECO keeps the top's outline, pins and power layers, so its abstract
+# must equal the released top's byte for byte.
+$(HANDOFF_CHECKS)/lef_$(TOP).log: $(HANDOFF)/$(TOP).lef $(HANDOFF_CHECKS)/$(TOP)_released.lef \
+    flow/handoff/check_same_lef.sh | $(HANDOFF_CHECKS)
+	flow/handoff/check_same_lef.sh $(HANDOFF)/$(TOP).lef $(HANDOFF_CHECKS)/$(TOP)_released.lef $(CHECK_RESULT)
 
 $(HANDOFF_CHECKS)/pins_%.log: $(HANDOFF)/%.lef $(HANDOFF)/%.gds flow/handoff/check_pins.py | $(HANDOFF_CHECKS)
 	$(PYTHON_EXE) flow/handoff/check_pins.py $(HANDOFF)/$*.lef $(HANDOFF)/$*.gds $(LYT) $(CHECK_RESULT)

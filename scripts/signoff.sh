@@ -23,11 +23,26 @@ start tile_signoff signoff_level signoff/txmap_tile.toml --record -j "$threads"
 step top_build make top-eco top-gds THREADS="$threads" TILE_VIEW_DB=$tile/13_final.odb
 collect
 
-# TOP SIGN-OFF AND OWN CHECKS
-# The own checks run beside the top's sign-off run, two at a time, since
-# each is a single thread and a flat session holds both levels in memory.
-slots=3
-start top_signoff signoff_level signoff/txmap.toml --record -j "$threads"
+# SIGN-OFF OF BOTH TOPS AND OWN CHECKS
+# Release 1.1 is a functional ECO on the released top's routed database
+# (flow/eco.mk). It is built beside the released top's sign-off run; then
+# both tops' runs and the own checks go on side by side, the own checks two
+# at a time, since each is a single thread and a flat session holds both
+# levels in memory. The two runs share the threads.
+so_threads=$(( threads * 3 / 4 > 0 ? threads * 3 / 4 : 1 ))
+eco_threads=$(( threads / 2 > 0 ? threads / 2 : 1 ))
+eco=build/eco
+eco_flat=(TOP_NETLIST=$eco/txmap.v TILE_NETLIST=$tile/txmap_tile.v
+          TOP_SPEF=$eco/txmap.spef TILE_SPEF=$tile/txmap_tile.spef)
+
+slots=1
+start top_signoff signoff_level signoff/txmap.toml --record -j "$so_threads"
+step eco_build make eco THREADS="$eco_threads"
+
+slots=4
+start eco_signoff signoff_level signoff/txmap_rev1.toml --record -j "$so_threads"
+
+# The released top (release 1.0.1) and its RTL
 start fourstate scripts/checks/fourstate.sh rtl $out/fourstate
 start clkgate scripts/checks/clkgate.sh rtl $out/clkgate
 start mutant111 scripts/checks/mutant111.sh rtl $out/mutant111
@@ -54,10 +69,35 @@ for mode in func shift; do
 done
 start scan_tile scripts/checks/scan_shift.sh txmap_tile $tile/txmap_tile.v
 start scan_top scripts/checks/scan_shift.sh txmap $top/txmap.v $tile/txmap_tile.v
+
+# The ECO'd top (release 1.1) and the patched RTL and bench
+start eco_fourstate scripts/checks/fourstate.sh $eco/src/rtl $out/eco_fourstate
+start eco_clkgate env TB=$eco/src/tb scripts/checks/clkgate.sh $eco/src/rtl $out/eco_clkgate
+start eco_mutant111 scripts/checks/mutant111.sh $eco/src/rtl $out/eco_mutant111
+start eco_vt openroad_check scripts/checks/vt_share.tcl DB=$eco/7_final.odb
+start eco_channels openroad_check scripts/checks/channels.tcl DB=$eco/7_final.odb
+for corner in SS FF; do
+  start eco_clock_insertion_$corner sta_check scripts/checks/clock_insertion.tcl "${eco_flat[@]}" \
+    SDC=constraints/txmap.sdc CORNER=$corner
+done
+for corner in SS FF; do
+  start eco_scan_enable_$corner sta_check scripts/checks/scan_enable.tcl "${eco_flat[@]}" \
+    SDC=constraints/txmap.sdc CORNER=$corner
+done
+for mode in func shift; do
+  sdc=constraints/txmap.sdc
+  [ $mode = shift ] && sdc=constraints/txmap_shift.sdc
+  for corner in SS FF; do
+    start eco_flat_${mode}_$corner sta_check scripts/checks/flat_timing.tcl "${eco_flat[@]}" \
+      MODE=$mode SDC=$sdc CORNER=$corner
+  done
+done
+start eco_scan env WORK=$out/eco_scan_shift scripts/checks/scan_shift.sh txmap $eco/txmap.v $tile/txmap_tile.v
+start eco_sync make eco-check-sync
 collect
 
 # VERDICTS
-for level in tile top; do
+for level in tile top eco; do
   verdict=$(grep -h '^SIGNOFF' "$out/${level}_signoff.log" 2>/dev/null | tail -1)
   echo "$level: ${verdict:-no verdict}"
 done

@@ -4,6 +4,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "CLKGATE FAIL: no RTL folder ${1:-}"; exit 1; }
 work=${2:-$root/build/checks/clkgate}
+# The bench: the release's, or a patched copy given as TB.
+tb=$(cd "${TB:-$root/tb}" 2>/dev/null && pwd) || { echo "CLKGATE FAIL: no bench folder ${TB:-}"; exit 1; }
 jobs=${THREADS:-4}
 design=$root/designs/txmap.json
 check=$root/tests/clkgate/txmap_clkgate_check.sv
@@ -16,7 +18,7 @@ fail() {
 for tool in verilator make python3; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-for file in "$design" "$check" "$root/tb/txmap_tb.sv" "$root/tb/txmap_ref_pkg.sv"; do
+for file in "$design" "$check" "$tb/txmap_tb.sv" "$tb/txmap_ref_pkg.sv"; do
   [ -f "$file" ] || fail "no $file"
 done
 rm -rf "$work"
@@ -38,8 +40,8 @@ cd "$root"
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
   --prefix Vbench --top-module txmap_tb -o bench --x-initial unique --x-assign unique \
-  --output-groups 4 --output-split-cfuncs 1000 -I"$root/tb" -I"$rtl" -I"$root" \
-  $sources "$root/tb/txmap_ref_pkg.sv" "$root/tb/txmap_tb.sv" "$check" >"$work/build.log" 2>&1
+  --output-groups 4 --output-split-cfuncs 1000 -I"$tb" -I"$rtl" -I"$root" \
+  $sources "$tb/txmap_ref_pkg.sv" "$tb/txmap_tb.sv" "$check" >"$work/build.log" 2>&1
 status=$?
 [ $status -eq 0 ] || { tail -20 "$work/build.log"; fail "Verilator exit $status, see $work/build.log"; }
 make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >"$work/compile.log" 2>&1

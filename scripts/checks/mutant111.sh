@@ -27,13 +27,36 @@ cp "$rtl/txmap_pkg.sv" "$rtl/txmap_sync.sv" "$rtl/txmap_clkgate.sv" "$rtl/txmap_
    "$tests"/*.sv "$tests"/*.sby "$src" || fail "cannot copy the sources to $src"
 
 # MUTANT
-# The draw's mutant 111 sets the bus-reset branch of armed to 1.
-line=$(sed -n 116p "$src/txmap_load.sv")
-[ "$line" = "      armed <= ~req_sync;" ] || fail "line 116 of $rtl/txmap_load.sv is '$line', not the bus-reset branch of armed"
-sed '116s/armed <= ~req_sync;/armed <= 1'"'"'b1;/; s/^module txmap_load$/module txmap_load_m111/' \
+# The draw's mutant 111 sets the bus-reset branch of armed to 1: line 116 of
+# the release's txmap_load.sv, and a later line in a patched copy. The line is
+# found by its text, which must stand once and follow the bus-reset branch.
+at=$(grep -n '^      armed <= ~req_sync;$' "$src/txmap_load.sv" | cut -d: -f1)
+[ "$(echo "$at" | wc -w)" -eq 1 ] || fail "the bus-reset branch of armed stands ${at:+at lines $at}${at:-nowhere} in $rtl/txmap_load.sv, not once"
+branch=$(sed -n "$((at - 1))p" "$src/txmap_load.sv")
+[ "$branch" = "    end else if (bus_reset) begin" ] || fail "line $((at - 1)) of $rtl/txmap_load.sv is '$branch', not the bus-reset branch"
+echo "mutant 111 at line $at of $rtl/txmap_load.sv"
+sed "${at}"'s/armed <= ~req_sync;/armed <= 1'"'"'b1;/; s/^module txmap_load$/module txmap_load_m111/' \
   "$src/txmap_load.sv" >"$src/txmap_load_m111.sv"
 [ "$(grep -c "^module txmap_load_m111\$\|^      armed <= 1'b1;\$" "$src/txmap_load_m111.sv")" -eq 2 ] \
   || fail "mutant copy not derived, see $src/txmap_load_m111.sv"
+
+# REVISION 1
+# A patched txmap_load has the word-valid input and the label gap flag. Both
+# miters then drive one word_valid into both copies, held between clk edges,
+# and compare the flag with the other outputs.
+if grep -q '^  output logic *label_gap,$' "$src/txmap_load.sv"; then
+  for miter in load111_miter load111_late_miter; do
+    sed -i -e 's/^  input  wire        core_reset/  input  wire        word_valid,\n&/' \
+        -e 's/^  wire \[OUT_W-1:0\] out_b;$/&\n  wire             gap_a;\n  wire             gap_b;/' \
+        -e 's/\.cfg_mute(out_\([ab]\)\[2\])/.word_valid(word_valid), .label_gap(gap_\1), &/' \
+        -e 's/^      assume (scan_en == \$past(scan_en));$/&\n      assume (word_valid == $past(word_valid));/' \
+        -e 's/^    assert (out_a == out_b);$/    assert (out_a == out_b \&\& gap_a == gap_b);/' \
+        "$src/$miter.sv"
+    [ "$(grep -c 'word_valid\|gap_[ab]' "$src/$miter.sv")" -eq 7 ] \
+      || fail "label gap not added to $src/$miter.sv"
+  done
+  echo "revision 1: word_valid driven and label_gap compared in both miters"
+fi
 
 # LATE SYNCHRONIZERS
 # Both copies take their three synchronizers from the late model, each with a
