@@ -15,6 +15,14 @@ step fourstate scripts/checks/fourstate.sh rtl build/ci/fourstate
 step bench_tile signoff run signoff/txmap_tile.toml --only lock,design,bench,coverage --out $out/so_tile -j "$threads"
 step bench_top signoff run signoff/txmap.toml --only lock,design,bench,coverage,mutants --out $out/so_top -j "$threads"
 
+# REVISION 1
+# The ECO's patches applied to a copy in build/eco/src (rtl/ and tb/ stay
+# those of the release), the four-state run on the patched RTL, and the
+# patched bench, whose run label_gap checks the flag and the revision field.
+step eco_src make eco-src
+step eco_fourstate scripts/checks/fourstate.sh build/eco/src/rtl $out/eco_fourstate
+step bench_rev1 signoff run signoff/txmap_rev1.toml --only lock,design,bench,coverage --out $out/so_rev1 -j "$threads"
+
 # TILE THROUGH PLACEMENT
 step tile_place make tile-place THREADS="$threads"
 step tile_floorplan make tile-check THREADS="$threads"
