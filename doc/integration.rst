@@ -273,8 +273,13 @@ Views and pin orders
 --------------------
 
 ``make handoff`` builds the views of both levels into build/handoff/, from the
-routed tile and the top after its ECO. The pin order files are generated there
-by the same target and are not kept in the repository.
+routed tile and the shipped top. Since release 1.1 the shipped top is
+revision 1, the functional ECO that ``make eco`` builds on release 1.0.1's
+routed top (its database after the timing ECO stage). The ECO keeps the
+top's outline, pins, pin order and power layers, so the top's abstract must
+not change: ``make handoff`` writes the released top's abstract the same way
+and fails unless the two are equal byte for byte. The pin order files are
+generated there by the same target and are not kept in the repository.
 
 ==================== =============================== ================================ ================================
 view                 tile                            top                              notes

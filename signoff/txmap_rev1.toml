@@ -279,10 +279,13 @@ max = 0
 figure = "nets_rerouted"
 max = 48
 
-# Release 1.0 signed off with 79.5 ps of setup slack (func, SS) and 7.0 ps
-# of hold slack (FF, both modes), run signoff_1. The flag adds a path from
-# rst_n through the request execution to label_gap, which took 7.0 ps of
-# the setup margin in that run; hold lost 0.4 ps.
+# Setup and hold against release 1.0.1's, worst of all and in every mode and
+# corner. The bases are the top's figures in release 1.0.1's sign-off run
+# (signoff_2, equal to signoff_1's): setup 79.5 ps and hold 7.0 ps at worst.
+# The flag adds a path from rst_n through the request execution to
+# label_gap, which took 7.0 ps of setup in func at SS and 9.0 ps in shift at
+# SS in the first whole run of this configuration (eco_rev1); hold lost
+# 0.4 ps at FF. A loss is a positive figure.
 [[goal]]
 figure = "setup_loss_ps"
 value = "(0.079468 - setup_slack_ns) * 1000"
@@ -291,4 +294,64 @@ max = 10
 [[goal]]
 figure = "hold_loss_ps"
 value = "(0.007006 - hold_slack_ns) * 1000"
+max = 2
+
+[[goal]]
+figure = "setup_loss_func_SS_ps"
+value = "(0.079468 - setup_slack_func_SS_ns) * 1000"
+max = 10
+
+[[goal]]
+figure = "setup_loss_func_TT_ps"
+value = "(0.205442 - setup_slack_func_TT_ns) * 1000"
+max = 10
+
+[[goal]]
+figure = "setup_loss_func_FF_ps"
+value = "(0.252738 - setup_slack_func_FF_ns) * 1000"
+max = 10
+
+[[goal]]
+figure = "setup_loss_shift_SS_ps"
+value = "(0.757399 - setup_slack_shift_SS_ns) * 1000"
+max = 10
+
+[[goal]]
+figure = "setup_loss_shift_TT_ps"
+value = "(0.82999 - setup_slack_shift_TT_ns) * 1000"
+max = 10
+
+[[goal]]
+figure = "setup_loss_shift_FF_ps"
+value = "(0.859501 - setup_slack_shift_FF_ns) * 1000"
+max = 10
+
+[[goal]]
+figure = "hold_loss_func_SS_ps"
+value = "(0.032411 - hold_slack_func_SS_ns) * 1000"
+max = 2
+
+[[goal]]
+figure = "hold_loss_func_TT_ps"
+value = "(0.01756 - hold_slack_func_TT_ns) * 1000"
+max = 2
+
+[[goal]]
+figure = "hold_loss_func_FF_ps"
+value = "(0.007006 - hold_slack_func_FF_ns) * 1000"
+max = 2
+
+[[goal]]
+figure = "hold_loss_shift_SS_ps"
+value = "(0.032411 - hold_slack_shift_SS_ns) * 1000"
+max = 2
+
+[[goal]]
+figure = "hold_loss_shift_TT_ps"
+value = "(0.01756 - hold_slack_shift_TT_ns) * 1000"
+max = 2
+
+[[goal]]
+figure = "hold_loss_shift_FF_ps"
+value = "(0.007006 - hold_slack_shift_FF_ns) * 1000"
 max = 2

@@ -138,11 +138,12 @@ Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, four-state run, bench with coverage and mutants, both levels through placement with early sign-off and floorplan checks (14 steps, about 18 minutes on 6 threads in a fresh clone) |
+| `make ci` | the test command: model tests, four-state run, bench with coverage and mutants, the revision 1 patches with four-state and the patched bench, both levels through placement with early sign-off and floorplan checks (17 steps, about 20 minutes on 4 threads in a fresh clone) |
 | `make tile-place`, `make top-place` | a level through placement |
-| `make tile-final`, `make top-eco` | a level through routing (the top's last stage is its ECO) |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the own checks in scripts/checks/; exits non-zero unless both levels end SIGNOFF PASS and every own check passes (plan for about 4.5 hours on 8 threads from a clean clone; signoff_1 took 3 h 58 min) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes and pin orders of both levels in build/handoff/, with the views' checks |
+| `make tile-final`, `make top-eco` | a level through routing (the top's last stage is its timing ECO) |
+| `make eco` | release 1.1: revision 1 as a functional ECO on the released top's routed database, in build/eco/ (patches in eco/ applied to a copy of rtl/ and tb/) |
+| `make signoff` | both levels to GDS, the ECO of release 1.1, the sign-off command on the tile, the released top and the ECO'd top, and the own checks in scripts/checks/ on both tops; exits non-zero unless all three end SIGNOFF PASS and every own check passes |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes and pin orders of the tile and the shipped (ECO'd) top in build/handoff/, with the views' checks and a check that the top's LEF equals the released top's |
 | `python3 -B model/make_cases.py` | regenerates tests/cases/ |
 
 Build results go to build/, which may be a link to a cache folder. A stage is
