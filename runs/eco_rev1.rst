@@ -122,7 +122,12 @@ execution to ``label_gap``'s input. The [frozen] table keeps ports, pins, pin
 order, outline, placement and the clock tree, with the five dead cells and the
 three new sinks listed with their reason, and M8, V8 and M9 unchanged. Its
 goals: at most 16 cells added, 5 removed, 0 moved or resized, 48 nets
-rerouted, and setup and hold within 10 and 2 ps of release 1.0's.
+rerouted, and setup and hold within 10 and 2 ps of release 1.0's at worst.
+In this run setup lost 7.0 ps in ``func`` at SS, 9.0 ps in ``shift`` at SS,
+6.5 ps in ``shift`` at TT and under 1 ps elsewhere; hold lost 0.4 ps at FF
+and nothing at SS and TT (the command's figures of each mode and corner
+against signoff_1's). The goals now bound every mode and corner as well
+(release_1_1).
 
 What failed on the way
 ----------------------
@@ -151,14 +156,16 @@ committed scripts::
     SCAN_ENABLE PASS: corner FF, 67247 scan-enable pins (...): earliest arrival 112.5 ps at u_window.own[1286]$_DFF_P_/SE; ...
 
 The four-state run used the patched RTL in build/eco/src. The clock-gate
-check and the proof of mutant 111 were not run on the patched RTL; the proof
-script expects the survivor at line 116 of txmap_load.sv, which the patch
-moves to line 118.
+check and the proof of mutant 111 were not run on the patched RTL in this
+run; they are in ``make signoff`` since, with the results in
+runs/release_1_1.rst.
 
-Not done
---------
+Not done in this run
+--------------------
 
-- ``make signoff`` does not yet build or sign off the ECO; the figures above
+- ``make signoff`` did not yet build or sign off the ECO; the figures above
   come from ``make eco`` and ``make eco-signoff`` on the signoff_1 databases.
 - No hand-off views of the ECO'd top, and no check that its LEF is unchanged.
 - No clean-checkout run, no release 1.1 record.
+
+All three were done afterwards in release 1.1's run (runs/release_1_1.rst).

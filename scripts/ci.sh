@@ -23,6 +23,11 @@ step eco_src make eco-src
 step eco_fourstate scripts/checks/fourstate.sh build/eco/src/rtl $out/eco_fourstate
 step bench_rev1 signoff run signoff/txmap_rev1.toml --only lock,design,bench,coverage --out $out/so_rev1 -j "$threads"
 
+# ROW OF FOUR BLOCKS
+# Four blocks with their links and both wrap routes, against the serial stream.
+step row scripts/checks/row.sh rtl $out/row
+step row_rev1 scripts/checks/row.sh build/eco/src/rtl $out/row_rev1
+
 # TILE THROUGH PLACEMENT
 step tile_place make tile-place THREADS="$threads"
 step tile_floorplan make tile-check THREADS="$threads"
