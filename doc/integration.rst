@@ -303,8 +303,8 @@ The Liberty views keep the shift arcs (``scan_en`` free). The top's views are
 written from the flat design of both levels, so their clock tree path
 attributes are the un-derated arrivals at the earliest and latest flop of both
 levels, without a port driver; times the early and late derate they equal
-the flat insertion figures (397.5 and 518.6 ps at SS, 283.2 and 393.5 ps at
-FF, handoff_3). The tile's views have their setup and hold arcs timed with the
+the flat insertion figures (397.5 and 518.7 ps at SS, 283.2 and 393.6 ps at
+FF for the shipped top, release_1_1). The tile's views have their setup and hold arcs timed with the
 derates, and their clock-to-output arcs taken from the early analysis, so that
 hold across a tile's edge is at most 3 ps optimistic against flat timing;
 setup out of a tile may read up to 19 ps optimistic in exchange (handoff_3).

@@ -28,3 +28,7 @@ signoff_1_tile,route,86.6,0.0,2.6,0,0,3493
 signoff_1_top,route,79.5,0.0,7.0,0,0,3194
 signoff_2_tile,route,86.6,0.0,2.6,0,0,3493
 signoff_2_top,route,79.5,0.0,7.0,0,0,3194
+eco_rev1,route,72.5,0.0,6.7,0,0,3195
+signoff_3_tile,route,86.6,0.0,2.6,0,0,3493
+signoff_3_top,route,79.5,0.0,7.0,0,0,3194
+signoff_3_rev1,route,72.5,0.0,6.7,0,0,3195

@@ -25,12 +25,24 @@ txmap_rev1,core_area_um2,110889
 txmap_rev1,die_area_um2,111748
 txmap_rev1,excepted_endpoints,148
 txmap_rev1,exceptions,18
+txmap_rev1,hold_loss_func_FF_ps,0.355
+txmap_rev1,hold_loss_func_SS_ps,0
+txmap_rev1,hold_loss_func_TT_ps,0
 txmap_rev1,hold_loss_ps,0.355
+txmap_rev1,hold_loss_shift_FF_ps,0.355
+txmap_rev1,hold_loss_shift_SS_ps,0
+txmap_rev1,hold_loss_shift_TT_ps,0
 txmap_rev1,hold_slack_ns,0.006651
 txmap_rev1,max_delays_ns,5.5
 txmap_rev1,period_ns,1
 txmap_rev1,power_mw,214.905
+txmap_rev1,setup_loss_func_FF_ps,0.391
+txmap_rev1,setup_loss_func_SS_ps,6.989
+txmap_rev1,setup_loss_func_TT_ps,0.585
 txmap_rev1,setup_loss_ps,6.989
+txmap_rev1,setup_loss_shift_FF_ps,-0.532
+txmap_rev1,setup_loss_shift_SS_ps,9.001
+txmap_rev1,setup_loss_shift_TT_ps,6.451
 txmap_rev1,setup_slack_ns,0.072479
 txmap_rev1,synth_cells,14266
 txmap_rev1,timed_endpoints,33408
