@@ -155,9 +155,11 @@ With the release bars (``signoff run ... --release``, on the same build,
 each into its own folder)::
 
     SIGNOFF PASS txmap_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txmap_rev1: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-The shipped top's bars run (signoff/txmap_rev1.toml) had not ended when this
-record was first written.
+The tile's took 14 minutes and the shipped top's 40, beside ``make handoff``.
+Release 1.0.1's top was not run with the bars; release 1.0 passed them on
+the same layout.
 
 A first bars run of revision 1, on a rehearsal copy of the release
 databases without the tile's sign-off run, failed ``levels`` and ``record``
