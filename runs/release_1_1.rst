@@ -8,7 +8,8 @@ release hands off is the ECO'd one, build/eco/7_final.odb and its outputs;
 release 1.0.1's top is still built and signed off from the same checkout,
 since it is the ECO's start.
 
-``make signoff`` ran in a fresh clone with an empty build/ on 8 threads
+Release 1.1 is commit da9a36f, the commit at which ``make signoff`` ended
+and ``make handoff`` ran. ``make signoff`` ran in a fresh clone with an empty build/ on 8 threads
 (signoff_3), from 04:02 to 07:46, 3 hours 44 minutes. It started at commit
 48caee9. At 05:25, while the top was being built, the clone was moved forward
 to da9a36f, which changes only CI, two documents and the revision 1 goals
@@ -166,6 +167,14 @@ databases without the tile's sign-off run, failed ``levels`` and ``record``
 (power 19.6 mW against 214.9 mW recorded, the tiles' power being taken from
 that run). It is not a result of the design, and the run was repeated on
 signoff_3's build.
+
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME passed 19 of 19 steps at
+3f3a049 (4 threads, 23 minutes) and at 3cf221a (8 threads, 19 minutes). It
+now applies the revision 1 patches and runs four-state, the patched bench
+with coverage and the row of four blocks on them.
 
 Not run
 -------

@@ -11,7 +11,7 @@ with the AHB-Lite slave, the table-load path, mute and the window exchange.
 
 ![Routed top: the sixteen tiles, the south strip and the north row, with the clock trunk, bars, quarter nets, legs and tile pin drivers drawn apart (signoff_1)](runs/readme.png)
 
-**Status: signed off, release 1.1.** Release 1.1 adds revision 1 of the
+**Status: signed off, release 1.1 (commit da9a36f).** Release 1.1 adds revision 1 of the
 register map, a sticky `label_gap` flag in STATUS[2] that records a word sent
 with `lbl_valid` low during live traffic, and a revision field in INFO[23:16].
 It is built as a functional ECO on release 1.0.1's routed top (`make eco`):
