@@ -145,7 +145,8 @@ ports, ``rst_n``, ``lbl_valid``, ``scan_en`` and a few scan ports, whose
 nets or cones the ECO touched. The largest moves are at the tables' largest
 load, 24.9 ps on ``hrdata[12]``, whose port buffer now shares its input net
 with the new one of ``hrdata[16]``, and 19.6 ps on ``hrdata[2]`` (SS). The
-19.5 ps on ``hreadyout`` was not traced to its net. The latest clock
+19.5 ps on ``hreadyout`` is the same at every load of one edge's table, so
+a path to it inside the bus slave got longer. Which net was not traced. The latest clock
 insertion moves by 0.1 ps. The same views, built before on a rehearsal copy
 of the release databases, came out identical to these.
 
