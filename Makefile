@@ -73,8 +73,10 @@ TOP_DB          := $(TOP_BUILD)/15_eco.odb
 endif
 
 TILE_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner).lib)
+TILE_LATE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner)_late.lib)
 TOP_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-TILE_VIEWS := $(addprefix $(HANDOFF)/$(TILE),.gds .lef .v .spef _func.sdc _shift.sdc .north.csv .south.csv) $(TILE_LIBS)
+TILE_VIEWS := $(addprefix $(HANDOFF)/$(TILE),.gds .lef .v .spef _func.sdc _shift.sdc .north.csv .south.csv) \
+              $(TILE_LIBS) $(TILE_LATE_LIBS)
 TOP_VIEWS  := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) \
               $(addprefix $(HANDOFF)/$(TOP),.north.csv .south.csv .west.csv .east.csv) $(TOP_LIBS)
 VIEW_RUNS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -120,6 +122,13 @@ $(TILE_LIBS): $(HANDOFF)/$(TILE)_%.lib: \
 	FLOW_DIR=flow DESIGN=$(TILE) CORNER=$* INPUT=$< SPEF=$(TILE_BUILD)/$(TILE).spef SDC=$(TILE_SDC) OUTPUT=$@ \
 	  $(VIEW_RUN) -log $@.log flow/handoff/liberty.tcl
 
+# Each tile view has a late twin for setup (liberty_late.tcl), in a session
+# of its own.
+$(TILE_LATE_LIBS): $(HANDOFF)/$(TILE)_%_late.lib: $(HANDOFF)/$(TILE)_%.lib \
+    $(TILE_DB) $(TILE_BUILD)/$(TILE).spef $(TILE_SDC) flow/handoff/liberty_late.tcl flow/common/asap7.tcl | $(HANDOFF)
+	FLOW_DIR=flow DESIGN=$(TILE) CORNER=$* INPUT=$(TILE_DB) SPEF=$(TILE_BUILD)/$(TILE).spef SDC=$(TILE_SDC) EARLY=$< OUTPUT=$@ \
+	  $(VIEW_RUN) -log $@.log flow/handoff/liberty_late.tcl
+
 $(TOP_LIBS): $(HANDOFF)/$(TOP)_%.lib: $(FLAT_FILES) $(TOP_SDC) flow/handoff/liberty_flat.tcl \
     scripts/checks/flat_design.tcl flow/common/asap7.tcl | $(HANDOFF)
 	DESIGN=$(TOP) CORNER=$* $(FLAT_DESIGN) SDC=$(TOP_SDC) OUTPUT=$@ \
@@ -152,9 +161,10 @@ $(addprefix $(HANDOFF)/$(TOP),.north.csv .south.csv .west.csv .east.csv) &: $(TO
 # Each writes its log under a temporary name and keeps it only on a pass.
 CHECK_RESULT = > $@.part 2>&1 && mv $@.part $@ || { tail -n 25 $@.part; exit 1; }
 
-$(HANDOFF_CHECKS)/liberty_$(TILE).log: $(TILE_LIBS) \
+$(HANDOFF_CHECKS)/liberty_$(TILE).log: $(TILE_LIBS) $(TILE_LATE_LIBS) \
     $(HANDOFF)/$(TILE).v flow/handoff/check_liberty.tcl | $(HANDOFF_CHECKS)
-	DESIGN=$(TILE) NETLIST=$(HANDOFF)/$(TILE).v VIEWS="$(TILE_LIBS)" \
+	DESIGN=$(TILE) NETLIST=$(HANDOFF)/$(TILE).v VIEWS="$(TILE_LIBS) $(TILE_LATE_LIBS)" \
+	  PAIRS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner).lib $(HANDOFF)/$(TILE)_$(corner)_late.lib)" \
 	  $(STA) -no_init -no_splash -exit flow/handoff/check_liberty.tcl $(CHECK_RESULT)
 
 # The top's clock tree paths against the flat insertion of the same corner,
@@ -199,28 +209,40 @@ $(HANDOFF_CHECKS)/pins_%.log: $(HANDOFF)/%.lef $(HANDOFF)/%.gds flow/handoff/che
 	$(PYTHON_EXE) flow/handoff/check_pins.py $(HANDOFF)/$*.lef $(HANDOFF)/$*.gds $(LYT) $(CHECK_RESULT)
 
 # The top timed on the tiles' views against flat timing of both levels, in
-# each mode with its written constraints. The views pick the paths. The
-# distances are flat minus views, worst at SS:
-# - Setup optimism: the tile's clock-to-output arcs come from the early
-#   analysis at an ideal clock edge, up to 11.5 ps below the late one (the
-#   view's log) and 4.5 ps short of the root buffer's delay at the top's
-#   22 ps edge; late-derated, 16.8 ps, and 2 ps for the pins as below.
+# each mode with its written constraints. The views pick the paths; setup is
+# timed on the late views (read_liberty -max) and hold on the views (-min).
+# The distances are flat minus views, worst at SS:
+# - Setup optimism: the late view's clock-to-output arcs end at the tile's
+#   pin, where flat timing runs a net that crosses the edge as one network
+#   from the driver inside the tile; the views time the top's part from the
+#   pin with the arc's output slew. On the 1.1 GHz grade's scan_out (a BUFx2
+#   inside the tile, 20.6 fF, 140 ps of slew) the top's first wire read
+#   6.3 ps longer flat and the path 7.6 ps; release 1.1's worst was 7.0 ps
+#   on sym_out (late_views_1); 10 ps.
 # - Hold optimism: a view carries one capacitance a pin, where the early
 #   analysis takes the low end of each range (0.6 ps on win_in); 3 ps.
 # - Pessimism: the ideal clock edge makes hold out of a tile up to 4.5 ps
 #   pessimistic; 5 ps for either check.
-SETUP_OPTIMISM  := 19
+SETUP_OPTIMISM  := 10
 SETUP_PESSIMISM := 5
 HOLD_OPTIMISM   := 3
 HOLD_PESSIMISM  := 5
 DISTANCES = SETUP_OPTIMISM=$(SETUP_OPTIMISM) SETUP_PESSIMISM=$(SETUP_PESSIMISM) \
             HOLD_OPTIMISM=$(HOLD_OPTIMISM) HOLD_PESSIMISM=$(HOLD_PESSIMISM)
 
+# A top's flow reads one view a corner, which times setup too (make
+# top-view-check). Its setup optimism adds the spread of the view's early
+# clock-to-output arcs below the late ones, up to 11.5 ps in release 1.1's
+# tile (the view's log), and 4.5 ps short of the root buffer's delay at the
+# top's 22 ps edge; late-derated, 16.8 ps, and 2 ps for the pins; 19 ps.
+SINGLE_VIEW_DISTANCES = SETUP_OPTIMISM=19 SETUP_PESSIMISM=$(SETUP_PESSIMISM) \
+            HOLD_OPTIMISM=$(HOLD_OPTIMISM) HOLD_PESSIMISM=$(HOLD_PESSIMISM)
+
 define view_checks
 $(HANDOFF_CHECKS)/views_$(1)_%.log: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_$(1).sdc \
-    $(HANDOFF)/$(TILE)_%.lib flow/handoff/view_timing.tcl | $(HANDOFF_CHECKS)
+    $(HANDOFF)/$(TILE)_%.lib $(HANDOFF)/$(TILE)_%_late.lib flow/handoff/view_timing.tcl | $(HANDOFF_CHECKS)
 	MODEL=views CORNER=$$* TOP_NETLIST=$(HANDOFF)/$(TOP).v TOP_SPEF=$(HANDOFF)/$(TOP).spef SDC=$(HANDOFF)/$(TOP)_$(1).sdc \
-	  TILE_LIB=$(HANDOFF)/$(TILE)_$$*.lib FIGURES=$$(@:.log=.txt) \
+	  TILE_LIB=$(HANDOFF)/$(TILE)_$$*.lib TILE_LIB_LATE=$(HANDOFF)/$(TILE)_$$*_late.lib FIGURES=$$(@:.log=.txt) \
 	  $(STA) -no_init -no_splash -exit flow/handoff/view_timing.tcl $$(CHECK_RESULT)
 
 $(HANDOFF_CHECKS)/flat_$(1)_%.log: $(HANDOFF_CHECKS)/views_$(1)_%.log $(FLAT_FILES) scripts/checks/flat_design.tcl

@@ -290,6 +290,8 @@ LEF                  txmap_tile.lef                  txmap.lef                  
 Liberty              txmap_tile_SS.lib, _TT, _FF     txmap_SS.lib, _TT, _FF           one corner a session, from the
                                                                                       layout and its SPEF, without
                                                                                       port drivers
+Liberty, late        txmap_tile_SS_late.lib, _TT,    none                             the tile views' twins for setup
+                     _FF                                                              (``read_liberty -max``)
 netlist              txmap_tile.v                    txmap.v                          routed and scan-stitched; txmap.v
                                                                                       holds sixteen ``txmap_tile``
 SPEF                 txmap_tile.spef                 txmap.spef                       each level's own nets
@@ -306,8 +308,19 @@ levels, without a port driver; times the early and late derate they equal
 the flat insertion figures (397.5 and 518.7 ps at SS, 283.2 and 393.6 ps at
 FF for the shipped top, release_1_1). The tile's views have their setup and hold arcs timed with the
 derates, and their clock-to-output arcs taken from the early analysis, so that
-hold across a tile's edge is at most 3 ps optimistic against flat timing;
-setup out of a tile may read up to 19 ps optimistic in exchange (handoff_3).
+hold across a tile's edge is at most 3 ps optimistic against flat timing.
+One Liberty arc holds one delay, so each tile view has a late twin,
+txmap_tile_<corner>_late.lib: the same text line for line, but with every
+clock-to-output table from the late analysis (8.8 to 13.2 ps above the
+view's at SS on the 1.1 GHz grade's tile; ``make handoff`` checks the pair).
+Read each corner's pair into the parent's timing with
+``read_liberty -min txmap_tile_SS.lib`` and
+``read_liberty -max txmap_tile_SS_late.lib`` (or the parent tool's
+equivalent for early and late libraries): setup out of a tile then reads at
+most 10 ps optimistic against flat timing, and 7.6 ps at worst was measured
+(late_views_1). A tool that reads one view a corner should read the view
+itself; setup out of a tile may then read up to 19 ps optimistic (handoff_3),
+21.4 ps on the 1.1 GHz grade (signoff_1g1_1).
 
 A pin order file holds one edge, one line per signal pin
 (``position,pin,direction,layer,x_um,y_um,sample,dimension,bit``), numbered
@@ -361,16 +374,22 @@ arrivals, drop, power, ``scan_en`` settling) are the 1.0 GHz grade's.
 Open items and what was not checked
 -----------------------------------
 
-- Setup from a tile's output, timed through the tile's view, reads up to
-  16.6 ps better than flat timing at SS (handoff_3), since one Liberty arc
-  carries one delay and the view keeps the early one for hold.
+- Setup from a tile's output, timed through the tile's view alone, reads up
+  to 16.6 ps better than flat timing at SS (handoff_3), 21.4 ps on the
+  1.1 GHz grade, since one Liberty arc carries one delay and the view keeps
+  the early one for hold. With the late views for setup it reads up to
+  7.6 ps better (late_views_1); the rest is the split of a net that crosses
+  the tile's edge, which a view times from the pin.
 - The top's own flow repairs hold against tile views written the 1.0 way,
   which read hold into a tile up to 11.6 ps (SS), 8.0 (TT) and 6.5 ps (FF)
   better than flat timing. Flat timing of both levels in ``make signoff``
   guards the result (hold +4.5 ps at FF, signoff_1).
-- Flat timing takes the load of a net driven from inside a tile from the
-  tile's SPEF alone and drops part of it (1.86 against about 2.5 fF on one
-  output net), so it reads such an output about 4 ps fast at SS.
+- Flat timing took the load of a net driven from inside a tile from the
+  tile's SPEF alone and dropped its coupling capacitors at the tile's port
+  (1.86 against 2.61 fF on one output net). Since flat_views_1 it keeps them
+  and compares every net across a tile's edge with both SPEFs; release 1.1's
+  figures above are from before that fix (signoff_3), and release 1.1's
+  flat checks repeated them with it.
 - No row of four blocks was simulated or timed. The testbench emulates the
   neighbours and the two-register wrap route (bench runs wrap_west and
   wrap_east), and the timing between blocks rests on the port budgets above.

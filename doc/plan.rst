@@ -985,7 +985,11 @@ grade).
   optimistic, hold 3 ps, either 5 ps pessimistic) at SS, TT and FF on
   release 1.1's tile, as ``make top-view-check`` shows. On the grade's own
   top, setup out of the tiles' ``scan_out`` reads 21.4 ps optimistic at SS,
-  2.4 ps over that distance, with +114.9 ps of flat slack (signoff_1g1_1). Flat timing had lost every coupling
+  2.4 ps over that distance, with +114.9 ps of flat slack (signoff_1g1_1).
+  The hand-off adds a late twin of each tile view for setup; read as a pair,
+  setup out of a tile reads within 7.6 ps of flat timing, and the hand-off's
+  view checks allow 10 ps for it (late_views_1). The grade's top flow still
+  reads one view a corner. Flat timing had lost every coupling
   capacitor at a tile port, about 4 ps on such a net, and now reads each
   tile's extraction with its couplings kept and compares every net across
   a tile edge with the sum of both extractions.

@@ -177,7 +177,7 @@ $(TOP_VIEW_CHECK_DIR)/views_func_%.log: $(TOP_VIEW_CHECK_SDC) $(TOP_VIEW_CHECK_V
 
 $(TOP_VIEW_CHECK_DIR)/flat_func_%.log: $(TOP_VIEW_CHECK_DIR)/views_func_%.log $(TILE_VIEW_SPEF) scripts/checks/flat_design.tcl
 	MODEL=flat CORNER=$* $(TOP_VIEW_CHECK_TOP) TILE_NETLIST=$(dir $(TILE_VIEW_DB))$(TILE).v TILE_SPEF=$(TILE_VIEW_SPEF) \
-	  SDC=$(TOP_VIEW_CHECK_SDC) VIEW_FIGURES=$(<:.log=.txt) FIGURES=$(@:.log=.txt) $(DISTANCES) \
+	  SDC=$(TOP_VIEW_CHECK_SDC) VIEW_FIGURES=$(<:.log=.txt) FIGURES=$(@:.log=.txt) $(SINGLE_VIEW_DISTANCES) \
 	  $(STA) -no_init -no_splash -exit flow/handoff/view_timing.tcl $(CHECK_RESULT)
 
 # EARLY SIGN-OFF

@@ -128,5 +128,66 @@ run_check LIBERTY {
     }
     lappend summary "[file tail $view] [llength $ports] ports, [dict get $roles setup] setup, [dict get $roles hold] hold, [dict get $roles {Reg Clk to Q}] clock-to-output arcs, insertion [join $latencies {, }]"
   }
+
+  # LATE VIEWS
+  # PAIRS lists each view with its late twin (liberty_late.tcl): the same
+  # text line for line, but for the library's name and the values of the
+  # clock-to-output tables, none of which may lie below the view's.
+  if {[info exists ::env(PAIRS)]} {
+    set pairs $::env(PAIRS)
+    if {![llength $pairs] || [llength $pairs] % 2} { check_fail "PAIRS does not list views in pairs: $pairs" }
+    foreach {view late} $pairs {
+      if {$view ni $views || $late ni $views} { check_fail "pair $view, $late: both must be among VIEWS" }
+      set lines {}
+      foreach file [list $view $late] {
+        set stream [open $file]
+        lappend lines [split [read -nonewline $stream] "\n"]
+        close $stream
+      }
+      lassign $lines early_lines late_lines
+      if {[llength $early_lines] != [llength $late_lines]} {
+        check_fail "[file tail $late] has [llength $late_lines] lines, [file tail $view] [llength $early_lines]"
+      }
+      set name [file rootname [file tail $view]]
+      if {[lindex $early_lines 0] ne "library ($name) \{" || [lindex $late_lines 0] ne "library (${name}_late) \{"} {
+        check_fail "[file tail $late]: first lines [lindex $early_lines 0] and [lindex $late_lines 0], not the libraries $name and ${name}_late"
+      }
+      set pin ""
+      set type ""
+      set table ""
+      set tables 0
+      set low ""
+      set high ""
+      for {set number 1} {$number < [llength $early_lines]} {incr number} {
+        set early [lindex $early_lines $number]
+        set other [lindex $late_lines $number]
+        if {[regexp {^\s*pin\("([^"]+)"\)} $early -> pin]} { set type "" }
+        regexp {timing_type : (\w+);} $early -> type
+        if {[regexp {^\s*cell_(rise|fall)\(} $early -> rf] && $type eq "rising_edge"} { set table $pin/$rf }
+        set values [expr {$table ne "" && [regexp {^\s*values\("([^"]+)"\);$} $early -> early_values]}]
+        if {$values} {
+          if {![regexp {^\s*values\("([^"]+)"\);$} $other -> late_values]} {
+            check_fail "[file tail $late] line [expr {$number + 1}]: no values line for $table"
+          }
+          set early_values [split $early_values ,]
+          set late_values [split $late_values ,]
+          if {[llength $early_values] != [llength $late_values]} { check_fail "[file tail $late]: $table has [llength $late_values] values, the view [llength $early_values]" }
+          foreach e $early_values l $late_values {
+            set above [expr {$l - $e}]
+            if {$above < -0.00001} { check_fail "[file tail $late]: $table [format %.5f $l] ps below the view's [format %.5f $e] ps" }
+            set low [expr {$low eq "" ? $above : min($low, $above)}]
+            set high [expr {$high eq "" ? $above : max($high, $above)}]
+          }
+          incr tables
+          set table ""
+        } elseif {$early ne $other} {
+          check_fail "[file tail $late] line [expr {$number + 1}] differs from the view outside a clock-to-output table: $other"
+        }
+      }
+      if {!$tables} { check_fail "[file tail $view] has no clock-to-output tables" }
+      lappend summary [format "%s: %d clock-to-output tables %.1f to %.1f ps above %s, every other line equal" \
+        [file tail $late] $tables $low $high [file tail $view]]
+    }
+  }
   check_pass "$design: [join $summary {; }]"
 }

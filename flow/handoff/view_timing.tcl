@@ -32,7 +32,14 @@ run_check VIEW_TIMING {
       foreach lib [liberty_files $corner $vt] { read_liberty $lib }
     }
     read_liberty [driver_liberty $corner]
-    read_liberty $tile_lib
+    # A late view, where given, times setup (read_liberty -max) and the
+    # view hold (-min); alone, the view times both.
+    if {[info exists ::env(TILE_LIB_LATE)]} {
+      read_liberty -min $tile_lib
+      read_liberty -max [input_file TILE_LIB_LATE]
+    } else {
+      read_liberty $tile_lib
+    }
     read_verilog $top_netlist
     if {![link_design $top_module]} { check_fail "$top_module does not link" }
     set tiles [get_cells * -filter "ref_name == $tile_module"]
@@ -46,7 +53,8 @@ run_check VIEW_TIMING {
     set_propagated_clock [all_clocks]
     read_spef $top_spef
   }
-  puts "$model: [llength $tiles] instances of $tile_module, corner $corner, constraints $sdc"
+  set late_view [expr {[info exists ::env(TILE_LIB_LATE)] ? ", setup on the late view $::env(TILE_LIB_LATE)" : ""}]
+  puts "$model: [llength $tiles] instances of $tile_module, corner $corner, constraints $sdc$late_view"
 
   # TILE BOUNDARY
   # Signal pins of every tile, by port name without the bit index. The clock

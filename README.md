@@ -92,16 +92,21 @@ runs/signoff.csv the figures the command recorded.
   clock rules by scripts/checks/mutant111.sh (on revision 1 with the flag
   compared too), and the draw still counts it (runs/bench_mutants_2.rst,
   runs/release_1_1.rst).
-- Setup from a tile's output, timed through the tile's hand-off view, reads
-  up to 16.6 ps better than flat timing at SS: one Liberty arc holds one
-  delay, and the view keeps the early one so that hold is within 3 ps
-  (runs/handoff_3.rst). The tile views that release 1.1's top flow reads
-  are 11.6 ps optimistic in hold at SS, which flat timing in `make signoff`
-  guards; the release keeps them so that it rebuilds unchanged, and the
-  1.1 GHz grade's top flow reads views written as the hand-off views are
-  (`make top-view-check`). On the grade's routed top that check fails at SS:
-  setup out of the tiles' `scan_out` reads 21.4 ps optimistic against the
-  19 ps allowed, on paths with +114.9 ps of flat slack (runs/signoff_1g1_1.rst).
+- The tile's hand-off view holds one clock-to-output delay an output, the
+  early one, so that hold into the top is within 3 ps of flat timing. Each
+  view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
+  as a pair (`read_liberty -min` and `-max`), setup out of a tile reads at
+  most 7.6 ps better than flat timing at SS, against 16.6 ps (release 1.1)
+  and 21.4 ps (1.1 GHz grade) on the view alone (runs/late_views_1.rst).
+  The top flows read one view a corner. Release 1.1's top flow reads tile
+  views 11.6 ps optimistic in hold at SS, which flat timing in
+  `make signoff` guards, and keeps them so that it rebuilds unchanged; the
+  1.1 GHz grade's top flow reads views written as the hand-off views are,
+  and on its routed top `make top-view-check` fails at SS: setup out of the
+  tiles' `scan_out` reads 21.4 ps optimistic against the 19 ps allowed for
+  a single view, on paths with +114.9 ps of flat slack
+  (runs/signoff_1g1_1.rst). Reading the pairs in the grade's top flow
+  would change its layout and was not done for release 1.2.
 - The sign-off command allows twelve bench runs, so in revision 1's
   configuration the new run label_gap takes the place of reset_core's second
   seed (seed 12); seed 5 stays (runs/eco_rev1.rst).
