@@ -91,8 +91,8 @@ the ECO                   new scan links and flops unrepaired.                 u
 These rows were found by working the 1.1 GHz grade's plan through its budgets
 and through the released scripts, constraints and run records, before the
 grade was built. A row is closed when its check has passed on the grade's
-build (signoff_1g1_1 unless another run is named); the rest wait for the
-release run of both grades and the grade's hand-off.
+build (signoff_1g1_1 unless another run is named). G5 closed on the
+release run of both grades from a clean checkout (signoff_4).
 
 ================ ======== ==================================================== ==================================================== ============================================== ==========
 row              severity failing case                                         fix                                                  covered by                                     status
@@ -121,7 +121,7 @@ G4 M5 straps     medium   A tighter M5 strap pitch in the tile, to win back    M
                           pairs sit on every second column boundary (6.48 um)  widened, until a placed trial shows the tile's drop  release 1.1's.
                           and the pins use the free tracks between them, so    within 0.8%.
                           every tile pin would move.
-G5 shared flow   medium   The grade's changes land in scripts that the 1.0 GHz The period is a variable of the constraints and the  The 1.0 GHz build rebuilt at the grade's       open
+G5 shared flow   medium   The grade's changes land in scripts that the 1.0 GHz The period is a variable of the constraints and the  The 1.0 GHz build rebuilt at the grade's       closed
                           build also runs (the tile's straps, the top's Vt     flow (1,000 ps without a grade). Every other change  commit, with netlists and DEFs equal to
                           choice in repair). The release's levels would then   is a grade setting whose default is release 1.1's    release 1.1's and ``record`` passing on its
                           rebuild as another layout, the ECO's start would     value. ``make signoff`` runs the command without     three configurations.

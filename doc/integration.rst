@@ -334,7 +334,7 @@ serializers' bit order, so each tile's 96 sample bits leave straight above it.
 Speed grades
 ------------
 
-The block comes in two grades, to be shipped together as release 1.2. Both
+The block comes in two grades, shipped together as release 1.2. Both
 are revision 1 of the register map with seven taps per phase and 14 cycles
 of latency, and they
 differ only in the core clock's period in ``func``. Each grade's views are

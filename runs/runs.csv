@@ -37,3 +37,8 @@ top_1g1_place_1,grt,25.3,0.0,12.0,0,,3182
 tile_1g1_route_1,route,41.4,0.0,4.2,0,0,3631
 signoff_1g1_1_tile,route,39.0,0.0,4.3,0,0,3589
 signoff_1g1_1_top,route,40.6,0.0,10.3,0,0,3181
+signoff_4_tile,route,86.6,0.0,2.6,0,0,3493
+signoff_4_top,route,79.5,0.0,7.0,0,0,3194
+signoff_4_rev1,route,72.5,0.0,6.7,0,0,3195
+signoff_4_1g1_tile,route,39.0,0.0,4.3,0,0,3589
+signoff_4_1g1_top,route,40.6,0.0,10.3,0,0,3181
