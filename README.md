@@ -11,40 +11,46 @@ with the AHB-Lite slave, the table-load path, mute and the window exchange.
 
 ![Routed top: the sixteen tiles, the south strip and the north row, with the clock trunk, bars, quarter nets, legs and tile pin drivers drawn apart (signoff_1)](runs/readme.png)
 
-**Status: signed off, release 1.1 (commit da9a36f).** Release 1.1 adds revision 1 of the
-register map, a sticky `label_gap` flag in STATUS[2] that records a word sent
-with `lbl_valid` low during live traffic, and a revision field in INFO[23:16].
-It is built as a functional ECO on release 1.0.1's routed top (`make eco`):
-16 cells added, 5 removed, none moved, 45 nets rerouted, the tiles unchanged.
-The ECO'd top is the one shipped. One `make signoff` from a clean clone with
-an empty build/ (run signoff_3) gave SIGNOFF PASS for the tile, for release
-1.0.1's top and for the ECO'd top on its own configuration
-(signoff/txmap_rev1.toml, with a frozen table and goals), and every own check
-passed on both tops. `make handoff` on that build built the shipped views and
-found the top's LEF unchanged (runs/release_1_1.rst, runs/eco_rev1.rst). The
-figures below are the shipped design's, from signoff_3, unless the table
-names another run; release 1.0.1's are in runs/signoff_2.rst. What stays
-open is listed under Open items.
+**Status: signed off, release 1.2 (commit 6e292c0), in two speed grades.**
+Release 1.2 offers revision 1 of the register map (a sticky `label_gap` flag
+in STATUS[2] that records a word sent with `lbl_valid` low during live
+traffic, and a revision field in INFO[23:16]) at 1.0 GHz and at 1.1 GHz, on
+the same outlines, pin sides, pin positions and pin order, so that either
+grade fits one floorplan (doc/integration.rst, Speed grades).
 
-**1.1 GHz grade (release 1.2 in preparation).** The same design, revision 1,
-is built anew with the core clock at 909 ps in `func` (`make GRADE=1g1`, in
-build/1g1/), on release 1.1's outlines and pins with the tile's columns
-fixed at 60 sites. The grade adds fanout trees for the tile's window
-registers, M6 straps at a 4.32 um pitch in the tile, a routed timing ECO of
-17 Vt swaps in the tile, a cloned row mute gate and SLVT repeater lines for
-`rst_n` in the top, resistance-aware layer assignment for the top's most
-critical nets, and tile views for the top's flow written as the hand-off
-views are (doc/plan.rst, section 1.1 GHz grade). In the working build (signoff_1g1_1, 8 threads, not a clean checkout) the
-tile ended SIGNOFF PASS on signoff/txmap_tile_1g1.toml (setup +39.0 ps at
-SS, hold +4.3 ps at FF) and the top on signoff/txmap_1g1.toml (setup
-+40.6 ps, hold +10.3 ps), and every own check passed on the grade. That top's
-reset repeaters had their supplies connected on the final database, which
-the flow now does at placement (runs/signoff_1g1_1.rst). Release 1.2, one clean run
-of both grades with `make signoff` and `make handoff`, has not been made.
+- 1.0 GHz is release 1.1 unchanged: a functional ECO on release 1.0.1's
+  routed top (`make eco`: 16 cells added, 5 removed, none moved, 45 nets
+  rerouted, the tiles unchanged). The synthesized netlists and final DEFs
+  of tile, top and ECO rebuild byte for byte equal to release 1.1's
+  (runs/release_1_1.sha256).
+- 1.1 GHz is the same design built anew with the core clock at 909 ps in
+  `func` (`make GRADE=1g1`, in build/1g1/), with the tile's columns fixed
+  at 60 sites, fanout trees for the tile's window registers, M6 straps at a
+  4.32 um pitch in the tile, a routed timing ECO of 17 Vt swaps in the
+  tile, a cloned row mute gate and SLVT repeater lines for `rst_n` in the
+  top, resistance-aware layer assignment for the top's most critical nets,
+  and tile views for the top's flow written as the hand-off views are
+  (doc/plan.rst, section 1.1 GHz grade).
+
+One `make signoff` from a clean clone with an empty build/ on 8 threads
+(run signoff_4, the two grades side by side) gave SIGNOFF PASS on all five
+configurations: release 1.1's tile, release 1.0.1's top and the ECO'd top
+(signoff/txmap_rev1.toml, with a frozen table and goals), and the grade's
+tile and top (signoff/txmap_tile_1g1.toml, signoff/txmap_1g1.toml). Each
+`record` check passed against runs/signoff.csv, and every own check passed
+on both grades. `make handoff` and `make GRADE=1g1 handoff` then built both
+grades' views on that build, and every view check passed, among them the
+grade's abstracts against release 1.1's (same outlines and signal pins) and
+the top timed on the tiles' views against flat timing at SS, TT and FF
+(runs/release_1_2.rst). The figures below are
+the 1.0 GHz grade's from signoff_3, which signoff_4 repeated, unless the
+table names another run; the 1.1 GHz column is signoff_4's. Release
+1.0.1's figures are in runs/signoff_2.rst. What stays open is listed under
+Open items.
 
 ## Targets and results
 
-| target | specification | measured | run | 1.1 GHz grade (signoff_1g1_1) |
+| target | specification | measured | run | 1.1 GHz grade (signoff_4) |
 |---|---|---|---|---|
 | throughput | 32 symbols a cycle, no stall | 32; 128 a cycle in a row of four blocks at RTL | signoff_3, bench workload; row_1 | 32 (bench at 909 ps) |
 | latency, input register to output register | at most 16 cycles | 14, the same in every place of a row | signoff_3, bench workload; row_1 | 14 |
@@ -161,8 +167,8 @@ Only a SIGNOFF PASS from `signoff` counts as signed off.
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-final`, `make top-eco` | a level through routing (the top's last stage is its timing ECO) |
 | `make eco` | release 1.1: revision 1 as a functional ECO on the released top's routed database, in build/eco/ (patches in eco/ applied to a copy of rtl/ and tb/) |
-| `make signoff` | release 1.1 (both levels to GDS, the ECO, the sign-off command on the tile, the released top and the ECO'd top, the own checks on both tops; 3 h 44 min on 8 threads from a clean clone, signoff_3) and the 1.1 GHz grade (both levels, the command on each, the own checks at 909 ps); the command runs without `--record`, so its `record` check compares every configuration with runs/signoff.csv; exits non-zero unless all five end SIGNOFF PASS and every own check passes |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes and pin orders of the tile and the shipped (ECO'd) top in build/handoff/, with the views' checks and a check that the top's LEF equals the released top's |
+| `make signoff` | release 1.1 (both levels to GDS, the ECO, the sign-off command on the tile, the released top and the ECO'd top, the own checks on both tops) and the 1.1 GHz grade (both levels, the command on each, the own checks at 909 ps); the command runs without `--record`, so its `record` check compares every configuration with runs/signoff.csv; exits non-zero unless all five end SIGNOFF PASS and every own check passes. Run as `GRADES=release` and `GRADES=1g1` side by side in one clean clone on 8 threads each, the parts took 4 h 10 min and 3 h 51 min (signoff_4) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (for the tile also a late view of each corner, for setup), netlists, SPEF, SDC of both modes and pin orders of the tile and the shipped (ECO'd) top in build/handoff/, with the views' checks and a check that the top's LEF equals the released top's |
 | `make GRADE=1g1 ...` | the same targets for the 1.1 GHz grade in build/1g1/ (settings in flow/grades/): `tile-final`, `top-eco`, `handoff` (whose LEF checks compare outlines and signal pins with release 1.1's hand-off in build/handoff/) |
 | `GRADES=1g1 make signoff` | one grade alone (`release` or `1g1`); without GRADES both, release 1.1 first |
 | `make top-view-check` | the routed top timed on the tile views its flow read, against flat timing of both levels at SS, TT and FF |
