@@ -117,3 +117,5 @@ Not run
   the views, and a row of four blocks beyond the RTL (row_1).
 - The release bars on release 1.1's three configurations, which passed them
   in release 1.1 on the same layouts.
+- A better test for control mutant 95, which survives the grade's bench at
+  909 ps and is caught at 1.0 GHz (runs/signoff_4.rst).

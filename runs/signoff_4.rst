@@ -81,6 +81,15 @@ lines, branches              100%, 100%             100%, 98.4%
 cells (synthesis)            24,962                 14,266; 390,803 over both levels
 ============================ ====================== ======================
 
+The top's draw left mutants 6 and 30 (a gated clock inverted, as in
+release 1.1) and control mutants 95 and 111. Mutant 111 is the one that
+scripts/checks/mutant111.sh proves equivalent. Mutant 95 (``u_load.raise``
+stuck at 1 as the condition that loads ``u_load.held_data``, line 81 of the
+patched txmap_load.sv) survives the grade's bench at 909 ps, while revision
+1's run at 1.0 GHz catches it with reset_bus, seed 6. It was not analysed
+further and no better test was written: a listed weakness of the grade's
+bench.
+
 Own checks
 ----------
 
