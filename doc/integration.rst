@@ -369,7 +369,11 @@ the two loses the same 91 ps, about 1.8 mm of repeated wire instead of 2 mm.
 Latency (14 cycles), the unmute delay (17 cycles) and the minimum reset
 lengths (16 ``clk`` and 8 ``hclk`` cycles) are counted in cycles and are the
 same in both grades. The figures measured elsewhere in these notes (insertion,
-arrivals, drop, power, ``scan_en`` settling) are the 1.0 GHz grade's.
+arrivals, drop, power, ``scan_en`` settling) are the 1.0 GHz grade's; the
+1.1 GHz grade's are in runs/signoff_4.rst (insertion 534.4 ps at SS, clock
+arrival at FF late 338.7 to 396.8 ps and early 298.9 to 348.4 ps,
+``scan_en`` latest 793.1 ps at SS and earliest 113.7 ps at FF, 239.7 mW,
+static drop 1.64% in all).
 
 Open items and what was not checked
 -----------------------------------
