@@ -102,7 +102,15 @@ new.
 Release bars
 ------------
 
-BARS_PLACEHOLDER
+With the release bars (``signoff run ... --release -j 4``, each into its own
+folder, CLK_PERIOD=909, on the clean build), beside the hand-offs::
+
+    SIGNOFF PASS txmap_tile_1g1: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS txmap_1g1: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The grade's tile took 14 minutes and its top 57, of which DRC took
+3,399 s. Release 1.1's three configurations were not run with the bars
+again; release 1.1 passed them on the same layouts.
 
 Not run
 -------
@@ -116,6 +124,7 @@ Not run
 - The whole-die DRC (the command samples windows), a parent design reading
   the views, and a row of four blocks beyond the RTL (row_1).
 - The release bars on release 1.1's three configurations, which passed them
-  in release 1.1 on the same layouts.
+  in release 1.1 on the same layouts (release 1.0.1's top only in release
+  1.0).
 - A better test for control mutant 95, which survives the grade's bench at
   909 ps and is caught at 1.0 GHz (runs/signoff_4.rst).
