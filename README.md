@@ -39,10 +39,10 @@ configurations: release 1.1's tile, release 1.0.1's top and the ECO'd top
 tile and top (signoff/txmap_tile_1g1.toml, signoff/txmap_1g1.toml). Each
 `record` check passed against runs/signoff.csv, and every own check passed
 on both grades. `make handoff` and `make GRADE=1g1 handoff` then built both
-grades' views on that build, and every view check passed (the grade's two
-configurations also pass the command's release bars), among them the
+grades' views on that build, and every view check passed, among them the
 grade's abstracts against release 1.1's (same outlines and signal pins) and
-the top timed on the tiles' views against flat timing at SS, TT and FF
+the top timed on the tiles' views against flat timing at SS, TT and FF. The
+grade's two configurations also pass the command's release bars
 (runs/release_1_2.rst). The figures below are
 the 1.0 GHz grade's from signoff_3, which signoff_4 repeated, unless the
 table names another run; the 1.1 GHz column is signoff_4's. Release
