@@ -34,9 +34,8 @@ set core [at_mean_arrival clk]
 set bus  [at_mean_arrival hclk]
 
 # CORE RESET
-# The integrator's reset controller releases rst_n from a clk register beside
-# the clock divider at the south-west corner, ahead of the block's clock tree,
-# so it arrives early; 250 ps covers its wire to the port. Inside, rst_n runs
+# The integrator's reset register is clocked with about the block's own
+# insertion, and 250 ps covers its wire to the port. Inside, rst_n runs
 # straight to the row mute copies along the whole north row.
 set_input_delay {*}$core -max 250 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]

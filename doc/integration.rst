@@ -131,15 +131,20 @@ The links are never muted, and each block reads three symbols from each
 neighbour. A table load in one block therefore changes the samples of its
 neighbours, and the row is loaded as follows:
 
-1. Write CTRL.mute = 1 in all four blocks, before any table write in any block.
+1. Write CTRL = 0x3, 0x1, 0x1 and 0x5 in blocks 0 to 3 (mute set, with each
+   block's wrap bits), before any table write in any block.
 2. In each block, write TADDR and then the entries through TDATA. Every TDATA
    write must be answered OKAY.
-3. After the last block's load, write CTRL.mute = 0 in all four blocks.
+3. After the last block's load, write CTRL = 0x2, 0x0, 0x0 and 0x4 in blocks
+   0 to 3.
 4. The samples are live 17 ``clk`` cycles after each block executes its unmute
    (STATUS[0] clears).
 
 A TDATA write answered ERROR changed nothing and did not advance TADDR. It is
 refused while the block is unmuted and while the core is in reset.
+
+Every CTRL write sets the mute and both wrap bits together. ``rst_n`` clears
+the wrap bits, so the next CTRL write after a core reset must carry them.
 
 Port budgets
 ------------

@@ -82,8 +82,9 @@ for STATUS[2], which reads 0, and INFO[23:16], which reads 0.
 address  name     access reset     fields
 ======== ======== ====== ========= ====================================================
 0x000    CTRL     RW     0x1       [0] mute, [1] west_wrap, [2] east_wrap (core fields)
-0x004    STATUS   RO     0x3       [0] output muted, [1] core in reset,
-                                   [2] label_gap (core field, sticky)
+0x004    STATUS   RO     0x3       [0] output muted, [1] core in reset (both
+                         during    follow the core, not ``hresetn``),
+                         ``rst_n`` [2] label_gap (core field, sticky)
 0x008    TADDR    RW     0x0       [8] table select (0 permutation, 1 coefficients),
                                    [7:0] entry address
 0x00C    TDATA    WO     \-        [9:0] entry data; reads return 0
@@ -94,6 +95,9 @@ address  name     access reset     fields
 CTRL reads return the core's own values through synchronizers, so a CTRL read
 shows the mute that the core acts on, including a mute set by either reset. The
 reset value 0x1 holds once the synchronizers have settled after a core reset.
+A read of CTRL or STATUS shows a change of a core field within three ``hclk``
+cycles of the core edge that made it. The three ``hclk`` cycles run to the edge
+at which the master samples ``hrdata``; an earlier read may show either value.
 STATUS[0] is set while the output register row is muted (it clears 17 cycles
 after an unmute, plus the synchronizer). STATUS[1] is set while the bus side sees
 ``rst_n`` low. TADDR[7:0] increments by one, wrapping from 255 to 0, after each
@@ -128,10 +132,10 @@ write of CTRL or TDATA while the bus     ERROR at once
 side sees the core in reset
 write of CTRL or TDATA pending when the  ERROR
 bus side sees the core reset begin
-write of STATUS or INFO                  ERROR
-any access with ``hsize`` other than     ERROR
+write of STATUS or INFO                  ERROR, no wait state
+any access with ``hsize`` other than     ERROR, no wait state
 word, or ``haddr[1:0]`` not 0
-any access to an unmapped address        ERROR
+any access to an unmapped address        ERROR, no wait state
 ======================================== ============================================
 
 ERROR is the two-cycle AHB-Lite response: ``hreadyout`` low with ``hresp`` high,
@@ -148,7 +152,9 @@ Where requests meet
 - A TDATA write is judged at the core's edge against the commanded mute, not the
   output's mute. A TDATA write that follows an unmute is refused with ERROR,
   however soon it follows.
-- A CTRL read that follows a CTRL write returns the written value.
+- A CTRL read that follows a CTRL write returns the written value, and a
+  STATUS read that follows a CTRL write with mute 0 shows ``label_gap`` clear
+  unless the input register has held a word with ``lbl_valid`` low since.
 - A TADDR write takes effect for the next TDATA write. TADDR increments only on
   OKAY, so a refused write can be retried without rewriting TADDR.
 - The same table entry written twice keeps the later value.

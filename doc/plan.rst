@@ -320,6 +320,10 @@ time, in the order the bus issued them:
   at the edge that executes an unmute, a table write issued after an unmute is
   always refused, however soon it follows.
 
+An unmute is a CTRL write with mute 0 executed while the commanded mute is set.
+A CTRL write with mute 0 while it is clear sets the wrap bits and re-arms
+``label_gap``, and leaves the output and any wait in progress as they are.
+
 Table entries change at edge X + 3 after the executing edge *X* (a broadcast
 register in the top and one at the tile's pins). Mute acts on the output
 register row as follows, for a mute executed at edge *M* and an unmute executed
@@ -365,7 +369,8 @@ only sets the commanded mute, so a gap seen just before a mute for a table load
 can still be read after the load. A STATUS read does not clear it.
 
 STATUS[2] reads the flag through a two-flop synchronizer into ``hclk``, so a
-read shows a change within three ``hclk`` cycles of the core edge that made it.
+read shows a change within three ``hclk`` cycles of the core edge that made it,
+counted to the edge at which the master samples ``hrdata``.
 Around the usual events a STATUS read shows:
 
 ====================================== ==========================================
@@ -450,12 +455,13 @@ reset.
 
 After ``rst_n`` has been low for two edges, ``smp_data`` is zero and
 ``smp_valid`` is low. A bus reset reaches the core's mute through a
-two-flop synchronizer, so the output is zero from at most six ``clk`` edges
+two-flop synchronizer, so the output is zero from at most seven ``clk`` edges
 after ``hresetn`` falls. The symbol pipeline and the links have no reset, so
 ``wlink_out`` and ``elink_out`` carry defined symbols only for words captured
 after ``rst_n`` is high. CTRL and STATUS reads show a reset's effect on the
-core within three ``hclk`` cycles of the change on the core side. After ``hresetn`` has been low for one edge, ``hreadyout``
-is high and ``hresp`` is OKAY.
+core within three ``hclk`` cycles of the change on the core side, counted the
+same way. After ``hresetn`` has been low for one edge, ``hreadyout`` is high
+and ``hresp`` is OKAY.
 
 Crossings
 ---------
