@@ -13,7 +13,22 @@ diff -ruN a/tb/txmap_ref_pkg.sv b/tb/txmap_ref_pkg.sv
 diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
 --- a/tb/txmap_tb.sv
 +++ b/tb/txmap_tb.sv
-@@ -353,6 +353,12 @@
+@@ -328,9 +328,12 @@
+   logic [47:0]  neighbour_west [HISTORY];    // west neighbour's symbols 29 to 31 by its capture edge
+   logic [47:0]  neighbour_east [HISTORY];    // east neighbour's symbols 0 to 2
+ 
+-  int edge_count = 0;
+-  always @(posedge clk)
++  int  edge_count = 0;
++  real clk_rise_time = 0.0;
++  always @(posedge clk) begin
+     edge_count = edge_count + 1;
++    clk_rise_time = $realtime;
++  end
+ 
+   // CLK DOMAIN STIMULUS SETTINGS
+   int  valid_percent = 100;
+@@ -353,6 +356,12 @@
    int  first_valid_edge = -1;
    int  valid_words_seen = 0;
    int  count_length = 0;                   // throughput window from the first valid word
@@ -26,7 +41,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
  
    // GOLDEN CASES
    localparam int GOLDEN_GROUPS = 64;
-@@ -421,6 +427,151 @@
+@@ -421,6 +430,151 @@
      return mask;
    endfunction
  
@@ -178,7 +193,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
    // CLK DOMAIN CHECKS
    function automatic bit reset_free(int from_edge, int to_edge);
      for (int x = from_edge; x <= to_edge; x++)
-@@ -557,6 +708,14 @@
+@@ -557,6 +711,14 @@
        valid_words_seen++;
    endfunction
  
@@ -193,7 +208,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
    // CLK DOMAIN STIMULUS
    function automatic logic [47:0] neighbour_symbols(logic [415:0] labels, int first);
      logic [47:0] symbols;
-@@ -617,6 +776,8 @@
+@@ -617,6 +779,8 @@
      end
      if (mark_edge >= 0 && x >= mark_edge)
        valid = 1'b1;
@@ -202,7 +217,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
      lbl_data = word;
      lbl_valid = valid;
  
-@@ -645,6 +806,8 @@
+@@ -645,6 +809,8 @@
      check_samples(e);
      check_golden(e);
      count_throughput(e);
@@ -211,7 +226,26 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
      drive_core_inputs(e + 1);
    end
  
-@@ -820,6 +983,7 @@
+@@ -698,7 +864,8 @@
+   int          result_accept_edge  [RESULTS];
+   int          result_accept_cycle [RESULTS];
+ 
+-  int hclk_count = 0;
++  int  hclk_count = 0;
++  real hclk_fall_time = 0.0;               // time of falling edge hclk_count
+ 
+   // address phase
+   bit          address_valid = 1'b0;
+@@ -732,6 +899,8 @@
+   int  bus_reset_len = 8;
+   int  bus_reset_left = 0;
+   bit  bus_reset_probe = 1'b0;
++  bit  bus_reset_wdata_on = 1'b0;
++  logic [31:0] bus_reset_wdata = '0;       // hwdata during hresetn when bus_reset_wdata_on
+   bit  bus_hresetn_q = 1'b0;
+   bit  bus_ready_q = 1'b1;
+   int  bus_edges_out_of_reset = 0;
+@@ -820,6 +989,7 @@
      if (request_ctrl) begin
        bits = item.wdata[2:0];
        request_bits = bits;
@@ -219,7 +253,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
        if (bits[0] != commanded_mute)
          out_transition(bits[0] ? OUT_MUTED : OUT_LIVE, request_lo + (bits[0] ? 3 : 17), FOREVER, 1'b0, item.id);
        else
-@@ -849,6 +1013,7 @@
+@@ -849,6 +1019,7 @@
            out_hi = out_lo - 1;
          end
        end
@@ -227,7 +261,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
        if (!resp && core_reset_count == request_reset_count) begin
          commanded_mute = request_bits[0];
          commanded_west = request_bits[1];
-@@ -884,6 +1049,11 @@
+@@ -884,6 +1055,11 @@
      address_valid = 1'b0;
      taddr_model = '0;
      commanded_mute = 1'b1;
@@ -239,7 +273,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
      out_transition(OUT_MUTED, edge_count, edge_count + 10, 1'b0, -1);
      ctrl_unsettled_until = $realtime + 4.0 * hclk_period + 6.0 * clk_period;
    endfunction
-@@ -899,6 +1069,8 @@
+@@ -899,6 +1075,8 @@
            mask = 32'hffff_fff8;
        end
        ADDR_STATUS: begin
@@ -248,7 +282,51 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
          value[1] = !rst_level;
          if ($realtime - core_reset_change_time < 4.0 * hclk_period + 2.0 * clk_period)
            mask[1] = 1'b0;
-@@ -1485,7 +1657,7 @@
+@@ -1099,6 +1277,7 @@
+       end
+     end
+     hclk_count++;
++    hclk_fall_time = $realtime;
+ 
+     // bus reset
+     if (bus_reset_at == hclk_count)
+@@ -1125,7 +1304,9 @@
+         hsize = 3'd2;
+         haddr = next_random(rng_bus)[0] ? ADDR_CTRL : ADDR_TDATA;
+         hwdata = 32'h0;
+-      end else
++      end else if (bus_reset_wdata_on)
++        hwdata = bus_reset_wdata;
++      else
+         hwdata = next_random(rng_bus)[31:0];
+       hready = 1'b1;
+       bus_ready_q = 1'b1;
+@@ -1178,6 +1359,24 @@
+     repeat (count) @(negedge hclk);
+   endtask
+ 
++  // First hclk cycle from cycle on whose falling edge, where the bench drives
++  // hresetn, lies in the given eighth of the clk period after a rising edge
++  function automatic int hclk_cycle_at_phase(int cycle, int eighth);
++    int period;
++    int step;
++    int phase;
++    period = clk_period_ps();
++    step = int'(hclk_period * 1000.0);
++    for (int n = cycle; n < cycle + 64; n++) begin
++      phase = int'((hclk_fall_time - clk_rise_time) * 1000.0) + (n - hclk_count) * step;
++      phase = ((phase % period) + period) % period;
++      if (phase * 8 / period == eighth)
++        return n;
++    end
++    test_fail($sformatf("no hclk cycle in eighth %0d of the clk period", eighth));
++    return cycle;
++  endfunction
++
+   task automatic wait_done(int id);
+     int waited;
+     waited = 0;
+@@ -1485,7 +1684,7 @@
      read_expect(ADDR_TADDR, 32'h005);
      wait_state(OUT_LIVE, 200);
      clk_cycles(200);
@@ -257,7 +335,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
  
      // a TDATA write while unmuted is refused, the tables keep serving
      write_reg(ADDR_TADDR, 32'h100 | 32'(busy_entry));
-@@ -1503,7 +1675,7 @@
+@@ -1503,7 +1702,7 @@
      target_on = 1'b0;
      mute_and_wait();
      clk_cycles(40);
@@ -266,7 +344,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
      write_entry(1'b0, 7, perm_default[7]);
      write_entry(1'b1, busy_entry, coef[busy_entry]);
      set_targets(6'd7, 6'd5);
-@@ -1636,7 +1808,7 @@
+@@ -1636,7 +1835,7 @@
      require(result_accept_cycle[id % RESULTS] >= bus_release_cycle, "read before the end of hresetn");
      clk_cycles(60);
      read_expect(ADDR_TADDR, 32'h001);
@@ -275,7 +353,43 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
      write_entry(1'b0, 0, {4'd0, perm_loaded[0]});
      set_ctrl(1'b1, 1'b0, 1'b0);
  
-@@ -1882,6 +2054,249 @@
+@@ -1686,6 +1885,35 @@
+       end
+     end
+ 
++    // hresetn across a TDATA write, swept against clk
++    // Whether the core still carries out a pending write depends on where
++    // hresetn falls against clk, so it falls in each of the data phase's
++    // first eight hclk cycles (a muted write takes five to eight) and in each
++    // eighth of the clk period. hwdata carries the complement during the
++    // reset: the entry must keep its old value or take the written one.
++    if (!commanded_mute)
++      mute_and_wait();
++    bus_reset_wdata_on = 1'b1;
++    for (int d = 1; d <= 8; d++)
++      for (int eighth = 0; eighth < 8; eighth++) begin
++        entry = 1 + random_below(63);
++        value = 10'(perm_loaded[entry] ^ 6'(1 + random_below(62)));
++        set_targets(6'(entry), 6'(entry));
++        write_reg(ADDR_TADDR, {23'd0, 1'b0, 8'(entry)});
++
++        start = hclk_cycle_at_phase(hclk_count + 6 + d, eighth) - d;
++        id = post(ITEM_TRANSFER, ADDR_TDATA, 1'b1, 3'd2, {22'd0, value}, EXPECT_AUTO, READ_NONE, '0, 0, 0, start);
++        bus_reset_wdata = {22'd0, ~value};
++        bus_reset_at = start + d;
++        while (bus_reset_left == 0)
++          hclk_cycles(1);
++        id = post_read(ADDR_CTRL);
++        wait_done(id);
++        clk_cycles(20);
++        write_entry(1'b0, entry, {4'd0, perm_loaded[entry]});
++      end
++    bus_reset_wdata_on = 1'b0;
++
+     target_on = 1'b0;
+     if (!commanded_mute)
+       mute_and_wait();
+@@ -1882,6 +2110,249 @@
      read_expect(ADDR_CTRL, 32'h1);
    endtask
  
@@ -525,7 +639,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
    // CLOCKS
    // Every delay is a constant. A delay that Verilator cannot prove non-zero
    // makes it schedule for zero delays, which runs this design several times
-@@ -1947,6 +2362,8 @@
+@@ -1947,6 +2418,8 @@
        history_valid[x] = 1'b0;
        neighbour_west[x] = '0;
        neighbour_east[x] = '0;
@@ -534,7 +648,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
      end
      for (int n = 0; n < RESULTS; n++)
        result_done_id[n] = -1;
-@@ -1981,7 +2398,7 @@
+@@ -1981,7 +2454,7 @@
        finish_run();
      end
      if (!(test_name inside {"workload", "golden", "random", "tables", "reset_core", "reset_bus",
@@ -543,7 +657,7 @@ diff -ruN a/tb/txmap_tb.sv b/tb/txmap_tb.sv
        test_fail({"unknown test ", test_name});
        finish_run();
      end
-@@ -2011,5 +2428,6 @@
+@@ -2011,5 +2484,6 @@
    initial if (selected("wrap_east"))  begin power_up(); run_wrap(1'b0);   drain_and_finish(); end
    initial if (selected("neighbour"))  begin power_up(); run_neighbour();  drain_and_finish(); end
    initial if (selected("ahb"))        begin power_up(); run_ahb();        drain_and_finish(); end
