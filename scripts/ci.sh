@@ -11,17 +11,23 @@ source scripts/steps.sh
 step model python3 -B -m unittest discover -s model
 step fourstate scripts/checks/fourstate.sh rtl build/ci/fourstate
 
-# BENCH AND MUTANTS
+# BENCH
+# Revision 0 (rtl/ and tb/ as released) is no longer shipped: its bench and
+# coverage run here, and its mutant draw only in make signoff.
 step bench_tile signoff run signoff/txmap_tile.toml --only lock,design,bench,coverage --out $out/so_tile -j "$threads"
-step bench_top signoff run signoff/txmap.toml --only lock,design,bench,coverage,mutants --out $out/so_top -j "$threads"
+step bench_top signoff run signoff/txmap.toml --only lock,design,bench,coverage --out $out/so_top -j "$threads"
 
 # REVISION 1
 # The ECO's patches applied to a copy in build/eco/src (rtl/ and tb/ stay
 # those of the release), the four-state run on the patched RTL, and the
 # patched bench, whose run label_gap checks the flag and the revision field.
+# Both grades ship revision 1, so its bench runs with mutants at 1.0 GHz and
+# at the 1.1 GHz grade's 909 ps, from the grade's own copy of the sources.
 step eco_src make eco-src
 step eco_fourstate scripts/checks/fourstate.sh build/eco/src/rtl $out/eco_fourstate
-step bench_rev1 signoff run signoff/txmap_rev1.toml --only lock,design,bench,coverage --out $out/so_rev1 -j "$threads"
+step bench_rev1 signoff run signoff/txmap_rev1.toml --only lock,design,bench,coverage,mutants --out $out/so_rev1 -j "$threads"
+step 1g1_src make GRADE=1g1 eco-src
+step bench_1g1 signoff run signoff/txmap_1g1.toml --only lock,design,bench,coverage,mutants --out $out/so_1g1 -j "$threads"
 
 # ROW OF FOUR BLOCKS
 # Four blocks with their links and both wrap routes, against the serial stream.
