@@ -73,7 +73,7 @@ Open items.
 | bit-slice registers from column centre | at most 2 um, routed | 0.945 um over 372 registers, routed | signoff_3 | 0.945 um over 372 registers |
 | static IR drop, SS, workload activity | tile 0.8%, top 1.2%, 2.0% in all | tile 0.773%, top 1.013% with the tiles' 195 mW counted; 1.79% in all | signoff_3 | tile 0.50%, top 1.15%; 1.64% in all |
 | coverage | 90% lines and branches | 100% lines, 98.4% branches (revision 1's bench on its RTL) | signoff_3 | passed (tile and top runs) |
-| mutants | 85%, 70% in control logic | top 93% (28 of 30), 95% (19 of 20) in control logic; tile 97% (29 of 30) | signoff_3, bench_mutants_2 | tile 97% (29 of 30), top 93% (28 of 30), 90% (18 of 20) in control logic: survivor 95 is open |
+| mutants | 85%, 70% in control logic | top 93% (28 of 30), 95% (19 of 20) in control logic; tile 97% (29 of 30) | signoff_3, bench_mutants_2 | tile 97% (29 of 30) (signoff_4), top 93% (28 of 30), 95% (19 of 20) in control logic (bench_mutants_3) |
 | equivalence, RTL against layout | proved | both levels, the ECO'd top against the patched RTL | signoff_3 | both levels |
 | DRC, LVS | clean | both levels clean (the decks on the windows that the command samples: 36 of 64 in the tile, 228 of 1,139 in the top) | signoff_3 | both levels clean on the sampled windows |
 | scan shift through every chain | every chain flushes | tile 4 chains (512 bits), top 21 chains through its tiles (63,534 flops, every one on a chain), each flushed at its traced length | signoff_3 | tile 4 chains (512 bits), top 21 chains (63,534 flops counted) |
@@ -99,14 +99,6 @@ runs/signoff.csv the figures the command recorded.
   clock rules by scripts/checks/mutant111.sh (on revision 1 with the flag
   compared too), and the draw still counts it (runs/bench_mutants_2.rst,
   runs/release_1_1.rst).
-- In the 1.1 GHz grade's top, control mutant 95 (`u_load.raise` stuck at 1
-  as the condition that loads `u_load.held_data`, txmap_load.sv line 81 of
-  revision 1) survives the command's draw with the bench at 909 ps, which
-  revision 1's run at 1.0 GHz catches with the bench run reset_bus, seed 6
-  (signoff_4). Control logic is still
-  at 90% (18 of 20, limit 70%). Why the bench at 909 ps misses it was not
-  analysed, and no better test was written; it is a listed weakness of the
-  grade's bench.
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
   view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
