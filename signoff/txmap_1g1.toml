@@ -73,13 +73,33 @@ reason = "scan flops are swapped in after synthesis; chains, lockup latches and 
 
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock", "hwdata", "htrans"]
-reason = "AHB-Lite burst, protection and lock carry nothing this slave needs; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which it treats alike; only the low ten write data bits reach a register"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite burst, protection and lock carry nothing this slave needs"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register field or table entry reaches above write data bit 9"
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata"]
-reason = "read data bits above every register's fields are zero"
+names = ["hrdata[9]", "hrdata[10]", "hrdata[11]", "hrdata[13]", "hrdata[14]", "hrdata[15]"]
+reason = "inside INFO's tile count field, bits 9 to 11 and 13 to 15 are 0 for sixteen tiles, and no other register has a field there"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]"]
+reason = "inside INFO's revision field, bits 17 to 23 are 0 for revision 1, and no other register has a field there"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "read data bits 24 to 31 lie above every register's fields"
 
 [[allow]]
 what = "latch"
