@@ -272,7 +272,14 @@ last edge of the old mode, because the window registers of the top are
 clocked about 500 ps after the edge at the port while ``scan_en`` reaches them
 in 215 ps (307 ps needed at SS with the hold time). At the 100 MHz shift clock
 a change half way between two edges meets both with several ns to spare.
-``make signoff`` checks the latest arrival against half a shift period (5 ns).
+
+``make signoff`` holds both figures (scripts/checks/scan_enable.tcl). For
+each clock, with the constraints of each mode and at SS and FF, it fails when
+the lead needed (latest arrival, largest setup time and setup uncertainty)
+exceeds 1.0 ns or the hold needed (clock arrival and hold time less the
+earliest ``scan_en`` arrival, per pin, and the hold uncertainty) exceeds
+0.5 ns, and when the latest arrival exceeds half a shift period (5 ns).
+The 1.1 GHz grade's figures are in runs/scan_enable_2.rst.
 
 Views and pin orders
 --------------------

@@ -50,15 +50,15 @@ All on 4 threads under ``nice``, beside the layout builds of signoff_5.
 The mutant was also applied by hand (``held_data`` loaded at every edge)
 and built with the command's own Verilator and make lines.
 
-==================================== ========== ====================== ======================
-bench                                design     909 ps                 1.0 GHz
-==================================== ========== ====================== ======================
-before, reset_bus seed 6             mutant 95  BENCH PASS             BENCH FAIL (291 errors)
-after, reset_bus seed 6              mutant 95  BENCH FAIL (720 errors) BENCH FAIL (1605 errors)
-after, reset_bus seed 6              unmutated  BENCH PASS             BENCH PASS
-after, reset_bus seeds 1 to 25       mutant 95  25 of 25 fail          25 of 25 fail
-after, reset_bus seeds 1 to 25       unmutated  25 of 25 pass          25 of 25 pass
-==================================== ========== ====================== ======================
+================================ ========== ======================== ========================
+bench                            design     909 ps                   1.0 GHz
+================================ ========== ======================== ========================
+before, reset_bus seed 6         mutant 95  BENCH PASS               BENCH FAIL (291 errors)
+after, reset_bus seed 6          mutant 95  BENCH FAIL (720 errors)  BENCH FAIL (1605 errors)
+after, reset_bus seed 6          unmutated  BENCH PASS               BENCH PASS
+after, reset_bus seeds 1 to 25   mutant 95  25 of 25 fail            25 of 25 fail
+after, reset_bus seeds 1 to 25   unmutated  25 of 25 pass            25 of 25 pass
+================================ ========== ======================== ========================
 
 Seeds 1 to 25 start ``hclk`` at each of its 25 phases. A diagnostic copy of
 the bench, not committed, printed the points that catch the mutant: the

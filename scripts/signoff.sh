@@ -77,9 +77,13 @@ signoff_release() {
     start clock_insertion_$corner sta_check scripts/checks/clock_insertion.tcl "${flat[@]}" \
       SDC=constraints/txmap.sdc CORNER=$corner
   done
-  for corner in SS FF; do
-    start scan_enable_$corner sta_check scripts/checks/scan_enable.tcl "${flat[@]}" \
-      SDC=constraints/txmap.sdc CORNER=$corner
+  for mode in func shift; do
+    sdc=constraints/txmap.sdc
+    [ $mode = shift ] && sdc=constraints/txmap_shift.sdc
+    for corner in SS FF; do
+      start scan_enable_${mode}_$corner sta_check scripts/checks/scan_enable.tcl "${flat[@]}" \
+        MODE=$mode SDC=$sdc CORNER=$corner
+    done
   done
   for mode in func shift; do
     sdc=constraints/txmap.sdc
@@ -102,9 +106,13 @@ signoff_release() {
     start eco_clock_insertion_$corner sta_check scripts/checks/clock_insertion.tcl "${eco_flat[@]}" \
       SDC=constraints/txmap.sdc CORNER=$corner
   done
-  for corner in SS FF; do
-    start eco_scan_enable_$corner sta_check scripts/checks/scan_enable.tcl "${eco_flat[@]}" \
-      SDC=constraints/txmap.sdc CORNER=$corner
+  for mode in func shift; do
+    sdc=constraints/txmap.sdc
+    [ $mode = shift ] && sdc=constraints/txmap_shift.sdc
+    for corner in SS FF; do
+      start eco_scan_enable_${mode}_$corner sta_check scripts/checks/scan_enable.tcl "${eco_flat[@]}" \
+        MODE=$mode SDC=$sdc CORNER=$corner
+    done
   done
   for mode in func shift; do
     sdc=constraints/txmap.sdc
@@ -163,9 +171,13 @@ signoff_1g1() {
     start 1g1_clock_insertion_$corner sta_check scripts/checks/clock_insertion.tcl "${flat[@]}" \
       SDC=constraints/txmap.sdc CORNER=$corner
   done
-  for corner in SS FF; do
-    start 1g1_scan_enable_$corner sta_check scripts/checks/scan_enable.tcl "${flat[@]}" \
-      SDC=constraints/txmap.sdc CORNER=$corner
+  for mode in func shift; do
+    sdc=constraints/txmap.sdc
+    [ $mode = shift ] && sdc=constraints/txmap_shift.sdc
+    for corner in SS FF; do
+      start 1g1_scan_enable_${mode}_$corner sta_check scripts/checks/scan_enable.tcl "${flat[@]}" \
+        MODE=$mode SDC=$sdc CORNER=$corner
+    done
   done
   for mode in func shift; do
     sdc=constraints/txmap.sdc

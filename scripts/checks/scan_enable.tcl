@@ -2,12 +2,17 @@ source [file join [file dirname [info script]] common.tcl]
 
 run_check SCAN_ENABLE {
   set limit [input LIMIT 5000]
-  if {![string is double -strict $limit]} { check_fail "LIMIT $limit is not a number of ps" }
+  set lead_limit [input LEAD_LIMIT 1000]
+  set hold_limit [input HOLD_LIMIT 500]
+  foreach {name value} [list LIMIT $limit LEAD_LIMIT $lead_limit HOLD_LIMIT $hold_limit] {
+    if {![string is double -strict $value]} { check_fail "$name $value is not a number of ps" }
+  }
+  set mode [input MODE func]
+  if {$mode ni {func shift}} { check_fail "MODE $mode is neither func nor shift" }
 
-  # Read the functional constraints with ::scan_en_free set, which leaves
-  # scan_en free and without an input delay. Their derates, port driver and
-  # load are those of the shift constraints, and the shift constraints hold
-  # scan_en at 1 in every case, so they time no transition of it.
+  # ::scan_en_free leaves scan_en free and without an input delay in the
+  # functional constraints. The shift constraints hold it at 1 in every case,
+  # so they time no transition of it until that is lifted below.
   set ::scan_en_free 1
   source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -18,6 +23,16 @@ run_check SCAN_ENABLE {
   set port [get_ports -quiet scan_en]
   if {![llength $port]} { check_fail "no port scan_en in $top_module" }
   set port_pin [sta::get_port_pin $port]
+
+  # SHIFT CLOCKS
+  # The shift constraints hold scan_en at 1. Their case analysis is lifted
+  # so that the change is timed with the shift mode's clocks, uncertainty,
+  # derates and port driver.
+  if {$mode eq "shift"} {
+    set held [sta::pin_sim_logic_value $port_pin]
+    if {$held ne "1"} { check_fail "MODE shift, but $sdc holds scan_en at $held, not 1" }
+    unset_case_analysis $port
+  }
   set held [sta::pin_sim_logic_value $port_pin]
   if {$held ne "X"} { check_fail "scan_en is held at $held by $sdc, so it has no transition to time" }
 
@@ -34,10 +49,30 @@ run_check SCAN_ENABLE {
   close $sdc_file
   write_sdc -no_timestamp $sdc_copy
   set stream [open $sdc_copy]
-  set derates [lmap line [lsearch -all -inline [split [read $stream] "\n"] set_timing_derate*] { lrange $line 1 end }]
+  set sdc_text [read $stream]
   close $stream
+  set derates [lmap line [lsearch -all -inline [split $sdc_text "\n"] set_timing_derate*] { lrange $line 1 end }]
   file delete $sdc_copy
   set derate_text [expr {[llength $derates] ? "derates [join $derates {; }]" : "no derate"}]
+
+  # CLOCK UNCERTAINTY
+  # By clock and check, from the constraints as written back.
+  set uncertainty {}
+  foreach line [lsearch -all -inline [split $sdc_text "\n"] set_clock_uncertainty*] {
+    set words [lrange $line 1 end]
+    set checks {setup hold}
+    if {[lindex $words 0] in {-setup -hold}} {
+      set checks [string range [lindex $words 0] 1 end]
+      set words [lrange $words 1 end]
+    }
+    lassign $words value objects
+    if {[llength $words] != 2 || ![string is double -strict $value]} { check_fail "unparsed uncertainty line of $sdc: $line" }
+    if {[string match {\[get_clocks *\]} $objects]} { set objects [lindex [string range $objects 1 end-1] 1] }
+    foreach name $objects {
+      if {[sta::find_clock $name] eq "NULL"} { check_fail "uncertainty line of $sdc names no clock: $line" }
+      foreach check $checks { dict set uncertainty $name $check $value }
+    }
+  }
 
   # ARRIVALS AND CHECKS AT ONE PIN
   # Arrivals tagged by the launch clock, in ps, by transition.
@@ -120,6 +155,7 @@ run_check SCAN_ENABLE {
   set counts {}
   set largest_setup -1e9
   set largest_hold -1e9
+  set clock_setup {}
   foreach level {top tiles} {
     foreach {kind pattern} $kinds {
       set key $level,$kind
@@ -147,7 +183,7 @@ run_check SCAN_ENABLE {
           lappend unchecked $name
           continue
         }
-        lassign $capture_early clock clock_early
+        set clock [lindex $capture_early 0]
         set clock_late [lindex $capture_late 1]
 
         set late_entry {}
@@ -158,12 +194,13 @@ run_check SCAN_ENABLE {
         dict for {transition time} $earliest {
           if {![llength $early_entry] || $time < [lindex $early_entry 0]} { set early_entry [list $time $name $pin $transition] }
         }
-        set needed -1e9
+        set pin_setup -1e9
         dict for {transition time} $latest {
           set setup_time [expr {[dict exists $arcs setup $transition] ? [dict get $arcs setup $transition] : [tcl::mathfunc::max {*}[dict values [dict get $arcs setup]]]}]
-          set needed [expr {max($needed, $time + $setup_time - $clock_early)}]
-          set largest_setup [expr {max($largest_setup, $setup_time)}]
+          set pin_setup [expr {max($pin_setup, $setup_time)}]
         }
+        set largest_setup [expr {max($largest_setup, $pin_setup)}]
+        if {![dict exists $clock_setup $clock] || $pin_setup > [dict get $clock_setup $clock]} { dict set clock_setup $clock $pin_setup }
         set after -1e9
         dict for {transition time} $earliest {
           set hold_time [expr {[dict exists $arcs hold $transition] ? [dict get $arcs hold $transition] : [tcl::mathfunc::max {*}[dict values [dict get $arcs hold]]]}]
@@ -172,7 +209,7 @@ run_check SCAN_ENABLE {
         }
         dict lappend late $key $late_entry
         dict lappend early $key $early_entry
-        dict lappend lead $clock [list $needed $name]
+        dict lappend lead $clock [lrange $late_entry 0 1]
         dict lappend hold $clock [list $after $name]
       }
     }
@@ -185,7 +222,7 @@ run_check SCAN_ENABLE {
   }
   proc all_entries {table} { return [concat {*}[dict values $table]] }
 
-  puts "reference: scan_en launched at 0 ps at the input of the SDC's driving cell on port scan_en, input delay not counted; corner $corner, $derate_text"
+  puts "reference: scan_en launched at 0 ps at the input of the SDC's driving cell on port scan_en, input delay not counted; mode $mode, corner $corner, $derate_text"
   set count_text {}
   foreach level {top tiles} {
     foreach {kind pattern} $kinds {
@@ -220,13 +257,32 @@ run_check SCAN_ENABLE {
   puts "[expr {$side eq "max" ? "latest" : "earliest"}] ten:"
   foreach entry [lrange $ranked 0 9] { puts [format "  %8.1f ps  %s" {*}[lrange $entry 0 1]] }
 
+  # TESTER WINDOW
+  # lead: latest arrival, largest setup time and setup uncertainty of the
+  # clock's pins, with no credit for the clock's insertion. hold: the latest
+  # clock arrival at a pin and its hold time, less the earliest scan_en
+  # arrival there, with the hold uncertainty.
+  set window_text {}
+  set window_misses {}
   dict for {clock entries} $lead {
-    lassign [extreme $entries max] needed pin
+    foreach check {setup hold} {
+      if {![dict exists $uncertainty $clock $check]} { check_fail "no $check uncertainty on clock $clock in $sdc" }
+    }
+    lassign [extreme $entries max] latest_time latest_name
+    set lead_needed [expr {$latest_time + [dict get $clock_setup $clock] + [dict get $uncertainty $clock setup]}]
     lassign [extreme [dict get $hold $clock] max] after after_pin
-    puts [format "relative to the rising %s edge at its port, setup and hold times counted: scan_en must change %.1f ps before it (%s) and %.1f ps after it (%s); %d pins" \
-      $clock $needed $pin $after $after_pin [llength $entries]]
+    set hold_needed [expr {$after + [dict get $uncertainty $clock hold]}]
+    puts [format "%s: %d pins; lead %.1f ps = latest arrival %.1f ps (%s) + largest setup time %.1f ps + uncertainty %.1f ps; hold %.1f ps = %.1f ps (%s) + uncertainty %.1f ps" \
+      $clock [llength $entries] $lead_needed $latest_time $latest_name [dict get $clock_setup $clock] [dict get $uncertainty $clock setup] \
+      $hold_needed $after $after_pin [dict get $uncertainty $clock hold]]
+    lappend window_text [format "%s lead %.1f ps (limit %s), hold %.1f ps (limit %s)" $clock $lead_needed $lead_limit $hold_needed $hold_limit]
+    if {$lead_needed > $lead_limit} { lappend window_misses [format "%s lead %.1f ps over %s ps" $clock $lead_needed $lead_limit] }
+    if {$hold_needed > $hold_limit} { lappend window_misses [format "%s hold %.1f ps over %s ps" $clock $hold_needed $hold_limit] }
   }
-  puts [format "largest setup time %.1f ps, largest hold time %.1f ps, clock uncertainty not counted" $largest_setup $largest_hold]
+  foreach clock {clk hclk} {
+    if {![dict exists $lead $clock]} { check_fail "no scan-enable pin is clocked by $clock" }
+  }
+  puts [format "largest setup time %.1f ps, largest hold time %.1f ps" $largest_setup $largest_hold]
 
   # The path's required time is against the virtual clock and means nothing here.
   lassign [extreme [all_entries $late] max] latest latest_pin latest_object latest_transition
@@ -243,7 +299,8 @@ run_check SCAN_ENABLE {
   set late_text [format "latest arrival %.1f ps at %s (limit %s ps)" $latest $latest_pin $limit]
   set early_text [format "earliest arrival %.1f ps at %s" $earliest $earliest_pin]
   set arrival_text [expr {$side eq "max" ? "$late_text; $early_text" : "$early_text; $late_text"}]
-  set figure "corner $corner, $pin_total scan-enable pins ($count_text, [llength [all_entries $tied]] tied): $arrival_text; from scan_en at the input of its driving cell, input delay not counted, $derate_text"
+  set figure "mode $mode, corner $corner, $pin_total scan-enable pins ($count_text, [llength [all_entries $tied]] tied): [join $window_text {; }]; $arrival_text; from scan_en at the input of its driving cell, input delay not counted, $derate_text"
+  if {[llength $window_misses]} { check_fail "[join $window_misses {; }]: $figure" }
   if {$latest > $limit} { check_fail $figure }
   check_pass $figure
 }
