@@ -63,7 +63,7 @@ Open items.
 | flat timing over both levels, `func` and `shift`, SS and FF | no miss | `func`: setup +72.6 ps at SS, hold +4.5 ps at FF; `shift`: hold +5.1 ps at FF | signoff_3 | `func`: setup +38.3 ps at SS, hold +4.6 ps at FF; `shift`: hold +6.2 ps at FF |
 | clock insertion over both levels | at most 600 ps | 537.7 ps at SS (469.2 to 537.7 ps over 63,478 flops) | signoff_3 | 534.4 ps at SS (483.1 to 534.4 ps) |
 | clock arrival at FF, both levels (for hold between blocks) | no limit | late 328.4 to 402.0 ps, early 289.9 to 352.0 ps | signoff_3 | late 338.7 to 396.8 ps, early 298.9 to 348.4 ps |
-| `scan_en` settling, both levels | at most half a shift period (5 ns) | latest 810.2 ps at SS over 67,247 pins, earliest 112.5 ps at FF; the tester changes it 1.0 ns before the next edge and 0.5 ns after the last | signoff_3 | latest 793.1 ps at SS, earliest 113.7 ps at FF |
+| `scan_en` settling, both levels | at most half a shift period (5 ns) | latest 810.2 ps at SS over 67,247 pins, earliest 112.5 ps at FF; the tester changes it 1.0 ns before the next edge and 0.5 ns after the last | signoff_3 | latest 793.1 ps at SS, earliest 113.7 ps at FF; lead needed 898.0 ps, hold needed 306.5 ps, both at SS (scan_enable_2) |
 | clock skew over both levels | at most 100 ps | 68.5 ps at SS, latest minus earliest late arrival; the sign-off command's figure for the top's own registers, which counts the lockup latches' falling edge, is 83.8 ps | signoff_3 | 51.3 ps at SS |
 | tile pin-to-flop insertion (tile target) | at most 200 ps | 180.5 ps to the latest flop (135.2 to 180.5 ps, without the port driver or derate); the command's mean latency 163.4 ps | signoff_1 | not measured |
 | tile outline | 56%, 1:4, at most 6,200 um2 | 6,177.5 um2, 1:3.997; 58.1% utilization routed | signoff_3 | 6,177.5 um2, 1:3.997, 55.4% at the floorplan (columns fixed) |
@@ -99,6 +99,17 @@ runs/signoff.csv the figures the command recorded.
   clock rules by scripts/checks/mutant111.sh (on revision 1 with the flag
   compared too), and the draw still counts it (runs/bench_mutants_2.rst,
   runs/release_1_1.rst).
+- The sign-off configurations now waive the AHB bits one by one
+  (structure_bits_1), and the structure check has passed with them on the
+  1.1 GHz grade's top only. The `scan_en` check judges the tester's 1.0 ns
+  lead and 0.5 ns hold since scan_enable_2, which ran on the 1.1 GHz grade
+  only. Both wait for a 1.0 GHz build: signoff_5's did not finish in its
+  session, and its tile did not repeat release 1.1 (runs/signoff_5.rst).
+- The 1.0 GHz tile's detailed placement depends on how its threads are
+  scheduled. With two other runs of 4 threads beside signoff_5 it mirrored
+  8,980 cells, against release 1.1's 8,981, and the layout took another
+  course. `make signoff` rebuilds release 1.1 byte for byte only on a
+  machine that runs nothing else beside it but the other grade (signoff_4).
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
   view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
@@ -164,7 +175,7 @@ Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, four-state run, bench with coverage and mutants, the revision 1 patches with four-state and the patched bench, a row of four blocks on both revisions' RTL, both levels through placement with early sign-off and floorplan checks, and the 1.1 GHz grade's tile through placement with its outline and early checks (22 steps, 21 min 42 s on 8 threads in a fresh clone with an empty HOME at 8887787) |
+| `make ci` | the test command: model tests, four-state run, the tile's and revision 0's benches with coverage, the revision 1 patches with four-state, the shipped revision 1's bench with coverage and mutants at 1.0 GHz and, on the 1.1 GHz grade's top, at 909 ps, a row of four blocks on both revisions' RTL, both levels through placement with early sign-off and floorplan checks, and the 1.1 GHz grade's tile through placement with its outline and early checks (24 steps; passed in a fresh clone with an empty HOME at 4431a73 in 70 min 36 s on 8 threads, on a machine that was also running `make signoff` of both grades, where the two shipped configurations' bench steps took 9.8 and 13.5 min; the landing's CI run gives the time on its own machine) |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-final`, `make top-eco` | a level through routing (the top's last stage is its timing ECO) |
 | `make eco` | release 1.1: revision 1 as a functional ECO on the released top's routed database, in build/eco/ (patches in eco/ applied to a copy of rtl/ and tb/) |
