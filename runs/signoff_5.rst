@@ -47,8 +47,14 @@ when the results of scan_enable_2 and structure_bits_1 were taken.
 What was not finished
 ---------------------
 
-The session had to end before the run did. At 10:05 the 1.0 GHz top was
-still in its timing ECO stage, so neither the 1.0 GHz ECO (release 1.1's
-shipped top) nor any 1.0 GHz sign-off run nor own check had been made, and
-the grade's top run and own checks had not ended. No verdict of this run is
-claimed beyond the two above.
+The run was not finished when this record was written. By 10:11 the
+1.0 GHz top was built (10:01) and the ECO of release 1.1's shipped top was
+being built, and the 1.0 GHz tile's sign-off run had failed::
+
+    FAIL  slack        28 of 30 items passed, 113 s
+            fail hold/func/FF: -0.000712 ns (at least 0), u_coef.coefficient[1040]$_DFF_P_/QN to g_column[11].coordinate[20]$_DFF_P_/SI; 2 of 7416 endpoints miss, by 0.001234 ns in all
+    SIGNOFF FAIL txmap_tile (not signed off): 26 passed; failed: slack
+
+That tile is not release 1.1's (above), whose sign-off run passes hold at
+FF with +2.6 ps (signoff_3, signoff_4). No other verdict of this run is
+claimed beyond the grade's tile above.

@@ -40,7 +40,15 @@ own ``--out``, on the final databases of signoff_5 (a clean-clone build on
             note: constant outputs that are listed: 21
             note: unread inputs that are listed: 31
 
-The 21 constant outputs are the 21 waived ``hrdata`` bits, and the 31 unread
+    txmap (revision 0, on signoff_5's 1.0 GHz top, whose synthesized
+    netlist equals release 1.0.1's while its layout does not)
+    PASS  structure    7 of 7 items passed, 37 s
+            note: latches that are listed: 48
+            note: constant outputs that are listed: 22
+            note: unread inputs that are listed: 31
+
+In the grade's run the 21 constant outputs are the 21 waived ``hrdata`` bits
+(22 in revision 0), and the 31 unread
 inputs are ``hburst`` (3), ``hprot`` (4), ``hmastlock``, ``htrans[0]`` and
 the 22 waived ``hwdata`` bits.
 
@@ -60,8 +68,7 @@ The copy was not run against release 1.2's whole-bus waivers.
 Not run
 -------
 
-signoff/txmap.toml and signoff/txmap_rev1.toml read the 1.0 GHz databases,
-which signoff_5 had not finished when this record was written
-(runs/signoff_5.rst), so their structure checks with the new waivers have
-not run. Their revision 0 and revision 1 bit lists follow from the same
-register map, and revision 1's equals the grade's, which passed.
+signoff/txmap_rev1.toml reads the 1.0 GHz ECO's database, which signoff_5
+had not built when this record was written (runs/signoff_5.rst), so its
+structure check with the new waivers has not run. Its bit lists equal the
+grade's, which passed on the same revision.

@@ -101,14 +101,16 @@ runs/signoff.csv the figures the command recorded.
   runs/release_1_1.rst).
 - The sign-off configurations now waive the AHB bits one by one
   (structure_bits_1), and the structure check has passed with them on the
-  1.1 GHz grade's top only. The `scan_en` check judges the tester's 1.0 ns
+  1.1 GHz grade's top and on signoff_5's revision 0 top, not yet on the 1.0 GHz ECO
+  (signoff/txmap_rev1.toml). The `scan_en` check judges the tester's 1.0 ns
   lead and 0.5 ns hold since scan_enable_2, which ran on the 1.1 GHz grade
-  only. Both wait for a 1.0 GHz build: signoff_5's did not finish in its
-  session, and its tile did not repeat release 1.1 (runs/signoff_5.rst).
+  only. Both wait for a 1.0 GHz build: signoff_5's was not finished when this
+  was written, and its tile did not repeat release 1.1 (runs/signoff_5.rst).
 - The 1.0 GHz tile's detailed placement depends on how its threads are
   scheduled. With two other runs of 4 threads beside signoff_5 it mirrored
   8,980 cells, against release 1.1's 8,981, and the layout took another
-  course. `make signoff` rebuilds release 1.1 byte for byte only on a
+  course, whose sign-off run missed hold at FF by 0.7 ps on two scan
+  endpoints. `make signoff` rebuilds release 1.1 byte for byte only on a
   machine that runs nothing else beside it but the other grade (signoff_4).
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
