@@ -2,6 +2,14 @@ source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/tile/config.tcl
 source $::env(FLOW_DIR)/tile/common.tcl
 
+# ONE THREAD
+# On 8 threads this stage's result follows how the threads are scheduled:
+# with the machine loaded it mirrored 8,980 cells against 8,981 unloaded
+# (a tile routed from the 8,980 outcome missed hold at FF, signoff_5). On
+# one thread it writes the unloaded 8-thread database, loaded or not. The
+# result still follows the size of the process's environment and of the
+# checkout's path (runs/repeat_1.rst).
+set_thread_count 1
 read_db $::env(INPUT)
 read_corner_libraries {LVT SLVT}
 

@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/tile/config.tcl
 source $::env(FLOW_DIR)/tile/common.tcl
 
+# ONE THREAD
+# As in the repair stage: the hold repair and legalization here run on one
+# thread, which gives the unloaded 8-thread database byte for byte
+# (runs/repeat_1.rst).
+set_thread_count 1
 read_db $::env(INPUT)
 read_corner_libraries {LVT SLVT}
 set ::clock_tree_built 1

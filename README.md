@@ -34,7 +34,8 @@ grade fits one floorplan (doc/integration.rst, Speed grades).
 
 One `make signoff` from a clean clone with an empty build/ on 8 threads
 (run signoff_4, the two grades side by side) gave SIGNOFF PASS on all five
-configurations: release 1.1's tile, release 1.0.1's top and the ECO'd top
+configurations; a clean checkout does not do so in every environment
+(Open items, runs/repeat_1.rst): release 1.1's tile, release 1.0.1's top and the ECO'd top
 (signoff/txmap_rev1.toml, with a frozen table and goals), and the grade's
 tile and top (signoff/txmap_tile_1g1.toml, signoff/txmap_1g1.toml). Each
 `record` check passed against runs/signoff.csv, and every own check passed
@@ -106,12 +107,21 @@ runs/signoff.csv the figures the command recorded.
   lead and 0.5 ns hold since scan_enable_2, which ran on the 1.1 GHz grade
   only. Both wait for a 1.0 GHz build: signoff_5's was not finished when this
   was written, and its tile did not repeat release 1.1 (runs/signoff_5.rst).
-- The 1.0 GHz tile's detailed placement depends on how its threads are
-  scheduled. With two other runs of 4 threads beside signoff_5 it mirrored
-  8,980 cells, against release 1.1's 8,981, and the layout took another
-  course, whose sign-off run missed hold at FF by 0.7 ps on two scan
-  endpoints. `make signoff` rebuilds release 1.1 byte for byte only on a
-  machine that runs nothing else beside it but the other grade (signoff_4).
+- `make signoff` from a clean checkout rebuilds release 1.1 only in some
+  environments. With the same inputs and one thread, the 1.0 GHz tile's
+  repair stage writes one of two databases, mirroring 8,981 cells (release
+  1.1's) or 8,980, and which one follows the size of the process's
+  environment and of the checkout's path; on 8 threads, load alone also
+  flips it (runs/repeat_1.rst). The repair and global-route stages of the
+  tile now run on one thread, which removes the load's part and writes the
+  same databases as unloaded 8-thread runs; the other part remains open.
+  In the 8,980 outcome the tile misses hold at FF by 0.712 ps on two scan
+  endpoints (u_coef.coefficient[1040] to g_column[11].coordinate[20]/SI,
+  signoff_5), and the ECO's frozen start, its goals against release
+  1.0.1's figures and the records in runs/signoff.csv, which are bound to
+  release 1.1's layout, can't hold; that outcome's top and ECO figures have
+  not been measured here. The 1.1 GHz grade's stages gave one outcome in
+  every run so far, but were not tried in other environments or paths.
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
   view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
