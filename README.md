@@ -22,7 +22,8 @@ grade fits one floorplan (doc/integration.rst, Speed grades).
   routed top (`make eco`: 16 cells added, 5 removed, none moved, 45 nets
   rerouted, the tiles unchanged). The synthesized netlists and final DEFs
   of tile, top and ECO rebuild byte for byte equal to release 1.1's
-  (runs/release_1_1.sha256).
+  (runs/release_1_1.sha256) where the tile's repair stage lands on release
+  1.1's outcome, which depends on the build's environment (Open items).
 - 1.1 GHz is the same design built anew with the core clock at 909 ps in
   `func` (`make GRADE=1g1`, in build/1g1/), with the tile's columns fixed
   at 60 sites, fanout trees for the tile's window registers, M6 straps at a
