@@ -49,13 +49,38 @@ still follows what the process is given, not the load:
 
 Every run wrote one of the two databases. So with the same inputs and one
 thread the stage is decided by the size of the process's environment and of
-its working folder's path: what they change is where the program's data lie
-in memory, and the hold repair or the legalization breaks a tie by that
-(inferred from these runs; the tie was not found in the tool's source). A
-version of the stage that wrote a database after each command gave 8,980
-both unloaded and loaded, so the command at which the two outcomes part was
-not isolated. On 8 threads, the threads' scheduling adds a second
-dependence.
+its working folder's path, which change where the program's data lie in
+memory.
+
+Where the two outcomes part
+---------------------------
+
+A copy of the stage that writes a database after each of its repair,
+fence, legalization and mirroring commands ran on one thread under
+``env -i`` with the extra variable at 0, 3, 8, 20, 64, 100, 512 and 4,096
+characters. It mirrored 8,980 at 0 and 64 and 8,981 at the others. In all
+eight runs every database up to and including the last
+``detailed_placement`` was the same (d7721c... after it); only the one
+after ``optimize_mirroring`` differed (b95d99... against 42f259...). The two
+differ in a single cell, g_column[4].u_slice._2503_ (OA21x2_ASAP7_75t_L at
+17010, 8370): R0 in the 8,980 outcome, MY in release 1.1's. Over its pins'
+centres its four signal nets measure 17,284 database units at R0 and 17,264
+at MY. A second ``optimize_mirroring`` on either outcome mirrored another
+1,790 or 1,789 cells, and a pass of our own that mirrors each cell in name
+order where its nets get shorter changed hundreds, so neither can settle
+the tie without changing release 1.1's layout.
+
+The fix
+-------
+
+After ``optimize_mirroring`` the 1.0 GHz stage sets that cell to MY, and
+fails if the cell is missing from the netlist. From c28's 9_cts.odb it then
+wrote 48da4a296354b4c5... (release 1.1's database) in each of five runs: on
+one thread under ``env -i`` with the extra variable at 0, 3, 64 and 100
+characters (the tool mirrored 8,981, 8,980, 8,981, 8,981 there, and the
+stage set the cell in the two that needed it), and under the stage's own
+command line in a second clone (8,980, set). A ``make`` of the tile in that
+clone with the fix, from 15:46, wrote the same database.
 
 Other stages and the 1.1 GHz grade
 ----------------------------------
@@ -63,28 +88,36 @@ Other stages and the 1.1 GHz grade
 - 7_place, 8_stitch, 9_cts and 11_grt of the 1.0 GHz tile, run side by
   side on 8 threads each with 10 busy processes beside them, wrote c28's
   databases (91b91da5..., 49198e68..., 775003b0..., b8057e2d...); 11_grt on
-  one thread did too. These were run in one environment only.
+  one thread did too, and so did 11_grt on one thread under ``env -i`` with
+  the extra variable at 0, 3, 64 and 100 characters.
 - The 1.1 GHz grade's 10_repair, from its own 9_cts.odb (built at 8
-  threads in c28), wrote b2ae8d520809a84f... on 8 threads (loaded) and on
-  one thread, mirroring 9,554 as signoff_4 and signoff_5; its 11_grt wrote
-  fb4d7771cf18b6b4... on both. Not tried under other environments or paths.
+  threads in c28), wrote b2ae8d520809a84f... on 8 threads (loaded), on one
+  thread, and on one thread under ``env -i`` with the extra variable at 0,
+  3, 64 and 100 characters (two of which flip the 1.0 GHz stage); it
+  mirrored 9,554 as in signoff_4 and signoff_5. Its 11_grt wrote
+  fb4d7771cf18b6b4... on 8 and on one thread.
+- Stages after global route (detailed routing on 8 threads, the final
+  stage, the views, and the top's and the ECO's stages) were not tried in
+  other environments here.
 
 What changed
 ------------
 
-The tile's 10_repair and 11_grt stages now run on one thread
-(``set_thread_count 1``). In the environment tried, that writes the same
-databases as the unloaded 8-thread runs, for both grades, and it removes the
-load's part. It does not remove the environment's and the path's part:
-a clean checkout still rebuilds release 1.1's 1.0 GHz tile only where they
-happen to give 8,981, and elsewhere it builds signoff_5's tile.
+- The tile's 10_repair and 11_grt stages run on one thread
+  (``set_thread_count 1``). In the environments tried, that writes the
+  same databases as the unloaded 8-thread runs, for both grades, and it
+  removes the load's part.
+- The 1.0 GHz repair stage sets the tied cell to release 1.1's MY after
+  ``optimize_mirroring`` (above). The 1.1 GHz grade's stage is unchanged.
 
 What this leaves open
 ---------------------
 
-- The tile built in the other outcome misses hold at FF by 0.712 ps
-  (signoff_5). Its top and ECO were not built to the end here, so their
-  figures in that outcome were not measured.
-- The ECO's frozen start, its goals (against release 1.0.1's figures) and
-  runs/signoff.csv's records are bound to release 1.1's layout, which a
-  build in the other outcome does not have; they can't hold there.
+- The whole chain with the fix was not built to the end in this run: c28
+  (without the fix, release 1.1's outcome) and the second clone (with it)
+  were still routing their tiles when this record was written, so neither
+  the final DEF hashes nor any sign-off verdict of this record's builds is
+  claimed. Signoff_4 built release 1.1's whole chain from the same stage
+  outputs.
+- Signoff_5's tile, built from the 8,980 outcome, missed hold at FF by
+  0.712 ps; a build with the fix does not make that tile.

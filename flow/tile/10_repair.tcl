@@ -6,9 +6,8 @@ source $::env(FLOW_DIR)/tile/common.tcl
 # On 8 threads this stage's result follows how the threads are scheduled:
 # with the machine loaded it mirrored 8,980 cells against 8,981 unloaded
 # (a tile routed from the 8,980 outcome missed hold at FF, signoff_5). On
-# one thread it writes the unloaded 8-thread database, loaded or not. The
-# result still follows the size of the process's environment and of the
-# checkout's path (runs/repeat_1.rst).
+# one thread it writes the unloaded 8-thread database, loaded or not
+# (runs/repeat_1.rst).
 set_thread_count 1
 read_db $::env(INPUT)
 read_corner_libraries {LVT SLVT}
@@ -41,6 +40,26 @@ repair_timing -hold -hold_margin $hold_margin
 join_fences
 detailed_placement
 optimize_mirroring
+
+# A TIE IN THE MIRRORING
+# optimize_mirroring leaves one cell of release 1.1's tile at R0 or at MY
+# according to where the tool's data lie in memory, which the process's
+# environment and the checkout's path decide; every other cell and every
+# earlier step come out the same in every run (runs/repeat_1.rst). Release
+# 1.1 has it at MY, where its nets are also the shorter, so the stage sets
+# it there. The 1.1 GHz grade has its own netlist and is left alone.
+if {$::env(GRADE) eq ""} {
+  set tie [[ord::get_db_block] findInst {g_column\[4\].u_slice._2503_}]
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne "OA21x2_ASAP7_75t_L"} {
+    error "the mirroring tie's cell g_column\[4\].u_slice._2503_ (OA21x2) is not in this netlist"
+  }
+  if {[$tie getOrient] ne "MY"} {
+    lassign [$tie getLocation] x y
+    $tie setOrient MY
+    $tie setLocation $x $y
+    puts "mirroring tie: g_column\[4\].u_slice._2503_ set to MY"
+  }
+}
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 

@@ -22,8 +22,8 @@ grade fits one floorplan (doc/integration.rst, Speed grades).
   routed top (`make eco`: 16 cells added, 5 removed, none moved, 45 nets
   rerouted, the tiles unchanged). The synthesized netlists and final DEFs
   of tile, top and ECO rebuild byte for byte equal to release 1.1's
-  (runs/release_1_1.sha256) where the tile's repair stage lands on release
-  1.1's outcome, which depends on the build's environment (Open items).
+  (runs/release_1_1.sha256); before the tile's repair stage settled a
+  tie in its mirroring, that held only in some environments (Open items).
 - 1.1 GHz is the same design built anew with the core clock at 909 ps in
   `func` (`make GRADE=1g1`, in build/1g1/), with the tile's columns fixed
   at 60 sites, fanout trees for the tile's window registers, M6 straps at a
@@ -35,8 +35,8 @@ grade fits one floorplan (doc/integration.rst, Speed grades).
 
 One `make signoff` from a clean clone with an empty build/ on 8 threads
 (run signoff_4, the two grades side by side) gave SIGNOFF PASS on all five
-configurations; a clean checkout does not do so in every environment
-(Open items, runs/repeat_1.rst): release 1.1's tile, release 1.0.1's top and the ECO'd top
+configurations; a clean checkout of be014ba did not do so in every
+environment (Open items, runs/repeat_1.rst): release 1.1's tile, release 1.0.1's top and the ECO'd top
 (signoff/txmap_rev1.toml, with a frozen table and goals), and the grade's
 tile and top (signoff/txmap_tile_1g1.toml, signoff/txmap_1g1.toml). Each
 `record` check passed against runs/signoff.csv, and every own check passed
@@ -108,21 +108,22 @@ runs/signoff.csv the figures the command recorded.
   lead and 0.5 ns hold since scan_enable_2, which ran on the 1.1 GHz grade
   only. Both wait for a 1.0 GHz build: signoff_5's was not finished when this
   was written, and its tile did not repeat release 1.1 (runs/signoff_5.rst).
-- `make signoff` from a clean checkout rebuilds release 1.1 only in some
-  environments. With the same inputs and one thread, the 1.0 GHz tile's
-  repair stage writes one of two databases, mirroring 8,981 cells (release
-  1.1's) or 8,980, and which one follows the size of the process's
-  environment and of the checkout's path; on 8 threads, load alone also
-  flips it (runs/repeat_1.rst). The repair and global-route stages of the
-  tile now run on one thread, which removes the load's part and writes the
-  same databases as unloaded 8-thread runs; the other part remains open.
-  In the 8,980 outcome the tile misses hold at FF by 0.712 ps on two scan
-  endpoints (u_coef.coefficient[1040] to g_column[11].coordinate[20]/SI,
-  signoff_5), and the ECO's frozen start, its goals against release
-  1.0.1's figures and the records in runs/signoff.csv, which are bound to
-  release 1.1's layout, can't hold; that outcome's top and ECO figures have
-  not been measured here. The 1.1 GHz grade's stages gave one outcome in
-  every run so far, but were not tried in other environments or paths.
+- A clean checkout of be014ba rebuilt release 1.1 only in some
+  environments: with the same inputs and one thread, the 1.0 GHz tile's
+  `optimize_mirroring` left one cell (g_column[4].u_slice._2503_) at MY,
+  as in release 1.1, or at R0, according to the size of the process's
+  environment and of the checkout's path, and on 8 threads load alone
+  flipped it. The tile routed from the R0 outcome missed hold at FF by
+  0.712 ps on two scan endpoints (signoff_5), and on such a tile the ECO's
+  frozen start, its goals against release 1.0.1's figures and the records
+  in runs/signoff.csv can't hold. The tile's repair and global-route
+  stages now run on one thread, and the repair stage sets that cell to MY;
+  the stage then wrote release 1.1's database in every environment tried,
+  and so did the global-route stage (runs/repeat_1.rst). Stages after
+  global route were not tried in other environments, and no full
+  `make signoff` has run with the fix yet, so a clean checkout's verdict in
+  another environment is still unproved. The 1.1 GHz grade's repair stage
+  wrote one database in every environment tried.
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
   view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
