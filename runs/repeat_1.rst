@@ -113,11 +113,16 @@ What changed
 What this leaves open
 ---------------------
 
-- The whole chain with the fix was not built to the end in this run: c28
-  (without the fix, release 1.1's outcome) and the second clone (with it)
-  were still routing their tiles when this record was written, so neither
-  the final DEF hashes nor any sign-off verdict of this record's builds is
-  claimed. Signoff_4 built release 1.1's whole chain from the same stage
-  outputs.
+- c28 (without the fix, in an environment where the tool gave release
+  1.1's outcome) finished its tile at 15:52: the router's iterations left
+  11,800, 1,863, 1,374, 155, 35, 12, 12 and 0 violations, and
+  ``sha256sum -c runs/release_1_1.sha256`` passed for build/tile/1_synth.v,
+  build/tile/txmap_tile.def and build/top/2_synth.v. Its repair and
+  global-route databases are the ones that the fixed stages wrote in every
+  environment above. Its ``GRADES=release make signoff`` was building the
+  top when this record was written, and the second clone, with the fix,
+  was routing its tile; neither's sign-off verdict, nor any hash of the
+  top's or the ECO's DEF, is claimed here. Signoff_4 built release 1.1's
+  whole chain from the same tile.
 - Signoff_5's tile, built from the 8,980 outcome, missed hold at FF by
   0.712 ps; a build with the fix does not make that tile.
