@@ -120,9 +120,17 @@ What this leaves open
   build/tile/txmap_tile.def and build/top/2_synth.v. Its repair and
   global-route databases are the ones that the fixed stages wrote in every
   environment above. Its ``GRADES=release make signoff`` was building the
-  top when this record was written, and the second clone, with the fix,
-  was routing its tile; neither's sign-off verdict, nor any hash of the
-  top's or the ECO's DEF, is claimed here. Signoff_4 built release 1.1's
-  whole chain from the same tile.
+  top when this record was written; its sign-off verdict, and any hash of
+  the top's or the ECO's DEF, is not claimed here. Signoff_4 built release
+  1.1's whole chain from the same tile.
+- The second clone, with the fix (its two stage scripts differ from the
+  committed ones in comments only), built the tile with
+  ``make tile-final tile-gds tile-views THREADS=8`` from 15:46, in another
+  path and environment and beside c28's top build and tile sign-off: its
+  router left the same 11,800 to 0 violations, and at 17:08 its
+  build/tile/1_synth.v and build/tile/txmap_tile.def passed
+  ``sha256sum -c runs/release_1_1.sha256``. So detailed routing and the
+  final stage repeated release 1.1 there too; the top and the ECO were not
+  built in that clone.
 - Signoff_5's tile, built from the 8,980 outcome, missed hold at FF by
   0.712 ps; a build with the fix does not make that tile.
