@@ -43,3 +43,6 @@ signoff_4_rev1,route,72.5,0.0,6.7,0,0,3195
 signoff_4_1g1_tile,route,39.0,0.0,4.3,0,0,3589
 signoff_4_1g1_top,route,40.6,0.0,10.3,0,0,3181
 signoff_5_1g1_tile,route,39.0,0.0,4.3,0,0,3589
+signoff_6_tile,route,86.6,0.0,2.6,0,0,3493
+signoff_6_top,route,79.5,0.0,7.0,0,0,3194
+signoff_6_rev1,route,72.5,0.0,6.7,0,0,3195

@@ -22,8 +22,10 @@ grade fits one floorplan (doc/integration.rst, Speed grades).
   routed top (`make eco`: 16 cells added, 5 removed, none moved, 45 nets
   rerouted, the tiles unchanged). The synthesized netlists and final DEFs
   of tile, top and ECO rebuild byte for byte equal to release 1.1's
-  (runs/release_1_1.sha256); before the tile's repair stage settled a
-  tie in its mirroring, that held only in some environments (Open items).
+  (runs/release_1_1.sha256). The tile's repair stage sets the one cell
+  whose mirroring the tool decided by memory layout to release 1.1's
+  orientation, so that this holds in every environment tried
+  (runs/repeat_1.rst, runs/signoff_6.rst).
 - 1.1 GHz is the same design built anew with the core clock at 909 ps in
   `func` (`make GRADE=1g1`, in build/1g1/), with the tile's columns fixed
   at 60 sites, fanout trees for the tile's window registers, M6 straps at a
@@ -35,15 +37,19 @@ grade fits one floorplan (doc/integration.rst, Speed grades).
 
 One `make signoff` from a clean clone with an empty build/ on 8 threads
 (run signoff_4, the two grades side by side) gave SIGNOFF PASS on all five
-configurations; a clean checkout of be014ba did not do so in every
-environment (Open items, runs/repeat_1.rst): release 1.1's tile, release 1.0.1's top and the ECO'd top
+configurations: release 1.1's tile, release 1.0.1's top and the ECO'd top
 (signoff/txmap_rev1.toml, with a frozen table and goals), and the grade's
 tile and top (signoff/txmap_tile_1g1.toml, signoff/txmap_1g1.toml). Each
 `record` check passed against runs/signoff.csv, and every own check passed
 on both grades. `make handoff` and `make GRADE=1g1 handoff` then built both
 grades' views on that build, and every view check passed, among them the
 grade's abstracts against release 1.1's (same outlines and signal pins) and
-the top timed on the tiles' views against flat timing at SS, TT and FF. The
+the top timed on the tiles' views against flat timing at SS, TT and FF.
+Release 1.1's part of `make signoff` (`GRADES=release`) then passed again
+in a clean clone under load, with all six hashes of
+runs/release_1_1.sha256 equal (signoff_6); there the
+command's `structure` check passed on the 1.0 GHz ECO with the per-bit
+waivers, and the `scan_en` check passed on it at SS and FF. The
 grade's two configurations also pass the command's release bars
 (runs/release_1_2.rst). The figures below are
 the 1.0 GHz grade's from signoff_3, which signoff_4 repeated, unless the
@@ -101,29 +107,19 @@ runs/signoff.csv the figures the command recorded.
   clock rules by scripts/checks/mutant111.sh (on revision 1 with the flag
   compared too), and the draw still counts it (runs/bench_mutants_2.rst,
   runs/release_1_1.rst).
-- The sign-off configurations now waive the AHB bits one by one
-  (structure_bits_1), and the structure check has passed with them on the
-  1.1 GHz grade's top and on signoff_5's revision 0 top, not yet on the 1.0 GHz ECO
-  (signoff/txmap_rev1.toml). The `scan_en` check judges the tester's 1.0 ns
-  lead and 0.5 ns hold since scan_enable_2, which ran on the 1.1 GHz grade
-  only. Both wait for a 1.0 GHz build: signoff_5's was not finished when this
-  was written, and its tile did not repeat release 1.1 (runs/signoff_5.rst).
-- A clean checkout of be014ba rebuilt release 1.1 only in some
-  environments: with the same inputs and one thread, the 1.0 GHz tile's
-  `optimize_mirroring` left one cell (g_column[4].u_slice._2503_) at MY,
-  as in release 1.1, or at R0, according to the size of the process's
-  environment and of the checkout's path, and on 8 threads load alone
-  flipped it. The tile routed from the R0 outcome missed hold at FF by
-  0.712 ps on two scan endpoints (signoff_5), and on such a tile the ECO's
-  frozen start, its goals against release 1.0.1's figures and the records
-  in runs/signoff.csv can't hold. The tile's repair and global-route
-  stages now run on one thread, and the repair stage sets that cell to MY;
-  the stage then wrote release 1.1's database in every environment tried,
-  and so did the global-route stage (runs/repeat_1.rst). Stages after
-  global route were not tried in other environments, and no full
-  `make signoff` has run with the fix yet, so a clean checkout's verdict in
-  another environment is still unproved. The 1.1 GHz grade's repair stage
-  wrote one database in every environment tried.
+- Repeatability of the 1.0 GHz build rests on two settings in the tile's
+  stages: the repair and global-route stages run on one thread, and after
+  `optimize_mirroring` the repair stage sets g_column[4].u_slice._2503_ to
+  MY, since the tool's choice for that one cell follows the process's
+  memory layout (runs/repeat_1.rst). Release 1.1's part of
+  `make signoff` repeated release 1.1 and passed in a clean clone whose
+  repair and global-route stages wrote those stages' databases (signoff_6);
+  the run of a clean clone of the fixed commit at another path was still
+  going when this was written. Other machines were not tried; a tie of the same kind
+  in another stage would show as a mismatch in runs/release_1_1.sha256.
+  The 1.1 GHz grade's part of `make signoff` has not run since its repair
+  and global-route stages went to one thread; those stages wrote the same
+  databases on one thread as on eight (runs/repeat_1.rst, signoff_6).
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
   view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
