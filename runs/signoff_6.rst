@@ -86,3 +86,14 @@ b: the fixed checkout
 ---------------------
 
 (filled in below as the run went)
+
+The 1.1 GHz grade's tile stages
+-------------------------------
+
+A third clean clone of 9b91b23 (/var/cache/txmap_build/i28/c) ran
+``make GRADE=1g1 tile-grt THREADS=8`` from 22:16, beside b's build. Its
+9_cts.odb equals c28's (a14e84f78807c5b5...), its repair stage mirrored
+9,554 cells and wrote b2ae8d520809a84f..., and its global-route stage wrote
+fb4d7771cf18b6b4..., the databases that runs/repeat_1.rst gives for the
+grade on one thread and on eight. The grade's detailed routing, top and
+sign-off were not run here.

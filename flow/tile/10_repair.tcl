@@ -3,10 +3,9 @@ source $::env(FLOW_DIR)/tile/config.tcl
 source $::env(FLOW_DIR)/tile/common.tcl
 
 # ONE THREAD
-# On 8 threads this stage's result follows how the threads are scheduled:
-# with the machine loaded it mirrored 8,980 cells against 8,981 unloaded
-# (a tile routed from the 8,980 outcome missed hold at FF, signoff_5). On
-# one thread it writes the unloaded 8-thread database, loaded or not
+# On 8 threads this stage's result follows how the threads are scheduled,
+# so that load can change the placement. On one thread it writes one
+# database, loaded or not, equal to the unloaded 8-thread one
 # (runs/repeat_1.rst).
 set_thread_count 1
 read_db $::env(INPUT)

@@ -119,7 +119,8 @@ runs/signoff.csv the figures the command recorded.
   in another stage would show as a mismatch in runs/release_1_1.sha256.
   The 1.1 GHz grade's part of `make signoff` has not run since its repair
   and global-route stages went to one thread; those stages wrote the same
-  databases on one thread as on eight (runs/repeat_1.rst, signoff_6).
+  databases on one thread as on eight, also under `make` in a clean clone
+  (runs/repeat_1.rst, signoff_6).
 - The tile's hand-off view holds one clock-to-output delay an output, the
   early one, so that hold into the top is within 3 ps of flat timing. Each
   view now has a late twin (txmap_tile_<corner>_late.lib) for setup; read
