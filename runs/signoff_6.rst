@@ -97,3 +97,10 @@ A third clean clone of 9b91b23 (/var/cache/txmap_build/i28/c) ran
 fb4d7771cf18b6b4..., the databases that runs/repeat_1.rst gives for the
 grade on one thread and on eight. The grade's detailed routing, top and
 sign-off were not run here.
+
+The same clone, moved to 0934d21 (whose repair stage differs from
+9b91b23's in a comment only), then ran ``make tile-grt THREADS=8`` for the
+1.0 GHz tile from an empty build/tile, beside b's build: 1_synth.v
+0257c67c..., as in runs/release_1_1.sha256; 9_cts.odb 775003b07767545a...,
+as in c28; the repair stage mirrored 8,981 and wrote 48da4a296354b4c5...,
+and the global-route stage b8057e2deafc35dc..., release 1.1's databases.
