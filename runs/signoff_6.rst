@@ -85,7 +85,22 @@ ECO'd top, among them the ones that had waited for a 1.0 GHz build:
 b: the fixed checkout
 ---------------------
 
-(filled in below as the run went)
+Its tile's repair stage mirrored 8,981 cells and wrote 48da4a296354b4c5...,
+and its global-route stage b8057e2deafc35dc...; the tile's router left
+11,800, 1,863, 1,374, 155, 35, 12, 12 and 0 violations, the top's 8,996 to
+0 and the top's ECO stage 8,241 to 0, each as in c28. Its txmap_tile
+sign-off run gave::
+
+    SIGNOFF PASS txmap_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+After the ECO's build (its DEF written at 22:20), ``sha256sum -c runs/release_1_1.sha256``::
+
+    build/tile/1_synth.v: OK
+    build/tile/txmap_tile.def: OK
+    build/top/2_synth.v: OK
+    build/top/txmap.def: OK
+    build/eco/2_synth.v: OK
+    build/eco/txmap.def: OK
 
 The 1.1 GHz grade's tile stages
 -------------------------------
