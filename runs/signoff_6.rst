@@ -14,8 +14,8 @@ grade's part was not run here. OpenROAD 26Q2, on one machine of 15 cores.
   ran the code of 9b91b23. Its first ``make signoff`` (from 15:52) built
   the tile and the top up to the final stage and was stopped with the
   session; the second, from 18:27, kept those results (restamp: 43 of 43)
-  and built the rest. From 18:27 to 20:50 a second build (below) ran
-  beside it, so load rose to 15 to 24 on 15 cores.
+  and built the rest, with b's build (below) beside it the whole time, so
+  that load rose to 15 to 24 on 15 cores.
 - b: a clean clone of 9b91b23 (the fix) in
   /var/cache/txmap_build/i28/clean-checkout-b, with an empty build/,
   started at 18:27 beside c28's run.
@@ -119,3 +119,18 @@ The same clone, moved to 0934d21 (whose repair stage differs from
 0257c67c..., as in runs/release_1_1.sha256; 9_cts.odb 775003b07767545a...,
 as in c28; the repair stage mirrored 8,981 and wrote 48da4a296354b4c5...,
 and the global-route stage b8057e2deafc35dc..., release 1.1's databases.
+
+b's ``make signoff`` ended at 23:28 (5 hours 1 minute after its start, the
+first 2 hours 53 minutes beside c28's run) with exit code 0::
+
+    tile: SIGNOFF PASS txmap_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    top: SIGNOFF PASS txmap: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    eco: SIGNOFF PASS txmap_rev1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    failed steps: none
+    signoff: 43 passed, 0 failed
+
+``record`` passed on 18, 19 and 33 items, ``goals`` on 1, 3 and 22, and
+``structure`` on 6, 7 and 7. The three reports' figures lines equal c28's,
+and so does the last line of the log of each of the other 39 of the 43
+steps (compared with elapsed times taken out); only the logs of the three
+builds and of eco_sync, which name the clone's path, differ.

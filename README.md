@@ -46,7 +46,7 @@ grades' views on that build, and every view check passed, among them the
 grade's abstracts against release 1.1's (same outlines and signal pins) and
 the top timed on the tiles' views against flat timing at SS, TT and FF.
 Release 1.1's part of `make signoff` (`GRADES=release`) then passed again
-in a clean clone under load, with all six hashes of
+in clean clones at two paths, with all six hashes of
 runs/release_1_1.sha256 equal (signoff_6); there the
 command's `structure` check passed on the 1.0 GHz ECO with the per-bit
 waivers, and the `scan_en` check passed on it at SS and FF. The
@@ -111,11 +111,10 @@ runs/signoff.csv the figures the command recorded.
   stages: the repair and global-route stages run on one thread, and after
   `optimize_mirroring` the repair stage sets g_column[4].u_slice._2503_ to
   MY, since the tool's choice for that one cell follows the process's
-  memory layout (runs/repeat_1.rst). Release 1.1's part of
-  `make signoff` repeated release 1.1 and passed in a clean clone whose
-  repair and global-route stages wrote those stages' databases (signoff_6);
-  the run of a clean clone of the fixed commit at another path was still
-  going when this was written. Other machines were not tried; a tie of the same kind
+  memory layout (runs/repeat_1.rst). With them, release 1.1's part of
+  `make signoff` repeated all six hashes and passed in clean clones at two
+  paths, each with another build beside it (signoff_6). Other machines
+  were not tried; a tie of the same kind
   in another stage would show as a mismatch in runs/release_1_1.sha256.
   The 1.1 GHz grade's part of `make signoff` has not run since its repair
   and global-route stages went to one thread; those stages wrote the same
