@@ -134,3 +134,6 @@ What this leaves open
   built in that clone.
 - Signoff_5's tile, built from the 8,980 outcome, missed hold at FF by
   0.712 ps; a build with the fix does not make that tile.
+
+The full ``make signoff`` of release 1.1 in c28 and in a clean clone of
+the fix, with their verdicts and hashes, is runs/signoff_6.rst.
